@@ -54,7 +54,7 @@ GP_KEY    := $(shell $(KEY) --after $(FLOOR_KEY) --section Placement --text '$(D
   flow/arb_region.tcl flow/connect.tcl scripts/scan_stitch.py)
 DP_KEY    := $(shell $(KEY) --after $(GP_KEY) --text '$(DONT_USE)' flow/detail_place.tcl)
 CTS_KEY   := $(shell $(KEY) --after $(DP_KEY) --section 'Clock tree' flow/cts_pre.tcl flow/cts_post.tcl)
-GRT_KEY   := $(shell $(KEY) --after $(CTS_KEY) --section Routing)
+GRT_KEY   := $(shell $(KEY) --after $(CTS_KEY) --section Routing flow/route_pre.tcl)
 ROUTE_KEY := $(shell $(KEY) --after $(GRT_KEY))
 FINAL_KEY := $(shell $(KEY) --after $(ROUTE_KEY) --section Finishing flow/final_pre.tcl)
 

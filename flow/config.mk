@@ -120,7 +120,8 @@ export PROJECT_SDC            = $(PROJECT_DIR)/constraints/sumbing_mc_flow.sdc
 # =============================================================================
 # Routing
 # =============================================================================
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M6
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_pre.tcl
 
 # The kit has no antenna diode cell, so the repair steps have nothing to
 # insert. On the r02 database the step after global routing ran for over
