@@ -56,7 +56,9 @@ DP_KEY    := $(shell $(KEY) --after $(GP_KEY) --text '$(DONT_USE)' flow/detail_p
 CTS_KEY   := $(shell $(KEY) --after $(DP_KEY) --section 'Clock tree' flow/cts_pre.tcl flow/cts_post.tcl)
 GRT_KEY   := $(shell $(KEY) --after $(CTS_KEY) --section Routing flow/route_pre.tcl)
 ROUTE_KEY := $(shell $(KEY) --after $(GRT_KEY))
-FINAL_KEY := $(shell $(KEY) --after $(ROUTE_KEY) --section Finishing flow/final_pre.tcl)
+FIX_KEY   := $(shell $(KEY) --after $(ROUTE_KEY) --section 'Route repair' \
+  flow/route_extract.tcl flow/route_repair.tcl scripts/port_registers.tcl)
+FINAL_KEY := $(shell $(KEY) --after $(FIX_KEY) --section Finishing flow/final_pre.tcl)
 
 # A stamp whose database has gone is void.
 stamp_valid = $(if $(wildcard $(RESULTS)/$(2)),,$(shell rm -f $(STAMPS)/$(1).*))
@@ -66,13 +68,14 @@ $(call stamp_valid,gp,3_3_place_gp.odb)
 $(call stamp_valid,dp,3_place.odb)
 $(call stamp_valid,cts,4_cts.odb)
 $(call stamp_valid,grt,5_1_grt.odb)
-$(call stamp_valid,route,5_route.odb)
+$(call stamp_valid,route,5_2_route_drt.odb)
+$(call stamp_valid,fix,5_route.odb)
 $(call stamp_valid,final,6_final.gds)
 
 # ORFS's environment for the project's own OpenROAD scripts
-orfs_run = $(ORFS) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(ROOT)/scripts/$(1) RUN_LOG_NAME_STEM=$(2)
+orfs_run = $(ORFS) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(ROOT)/$(1) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: synth floorplan gp place cts grt route final signoff ci-flow check-floorplan clean-flow model bench-lanes ci
+.PHONY: synth floorplan gp place cts grt route fix final signoff ci-flow check-floorplan clean-flow model bench-lanes ci
 
 # =============================================================================
 # Synthesis
@@ -110,7 +113,7 @@ $(STAMPS)/gp.$(GP_KEY): | $(STAMPS)/floorplan.$(FLOOR_KEY)
 	cd $(ROOT)/scripts && $(OPENROAD_PY) scan_stitch.py $(RESULTS)/3_3_place_gp.odb \
 	  $(RESULTS)/1_2_yosys.v sumbing_mc --map $(RESULTS)/scan_chains.txt \
 	  --verilog $(RESULTS)/3_3_place_gp.v 2>&1 | tee $(LOGS)/3_3_scan_stitch.log
-	REPORT_ODB=3_3_place_gp.odb REPORT_NAME=3_3_place_gp $(call orfs_run,place_report.tcl,3_3_place_report)
+	REPORT_ODB=3_3_place_gp.odb REPORT_NAME=3_3_place_gp $(call orfs_run,scripts/place_report.tcl,3_3_place_report)
 	touch $@
 
 place: $(STAMPS)/dp.$(DP_KEY)
@@ -118,7 +121,7 @@ place: $(STAMPS)/dp.$(DP_KEY)
 $(STAMPS)/dp.$(DP_KEY): | $(STAMPS)/gp.$(GP_KEY)
 	rm -f $(STAMPS)/dp.*
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
-	REPORT_ODB=3_place.odb REPORT_NAME=3_place PLACE_LEGAL=1 $(call orfs_run,place_report.tcl,3_5_place_report)
+	REPORT_ODB=3_place.odb REPORT_NAME=3_place PLACE_LEGAL=1 $(call orfs_run,scripts/place_report.tcl,3_5_place_report)
 	rm -f $(REPORTS)/3_place.png
 	IMAGE_ODB=$(RESULTS)/3_place.odb IMAGE_PNG=$(REPORTS)/3_place.png IMAGE_HIGHLIGHT='u_cache/u_bank_arb/*' \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/save_image.tcl 2>&1 | tee $(LOGS)/3_5_image.log
@@ -149,7 +152,25 @@ route: $(STAMPS)/route.$(ROUTE_KEY)
 
 $(STAMPS)/route.$(ROUTE_KEY): | $(STAMPS)/grt.$(GRT_KEY)
 	rm -f $(STAMPS)/route.*
-	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_2_route
+	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb
+	touch $@
+
+# =============================================================================
+# Repair on the routed database
+# =============================================================================
+# Setup and hold are repaired on extracted parasitics, and port registers
+# that arrive too far from the mean move to another leaf. Only the changed
+# nets are routed again. The routed database is kept as 5_2_route_drt.odb,
+# so that this stage can be run again on its own.
+fix: $(STAMPS)/fix.$(FIX_KEY)
+
+$(STAMPS)/fix.$(FIX_KEY): | $(STAMPS)/route.$(ROUTE_KEY)
+	rm -f $(STAMPS)/fix.*
+	EXTRACT_ODB=5_2_route_drt.odb EXTRACT_SPEF=$(RESULTS)/5_2_route_drt.spef \
+	  $(call orfs_run,flow/route_extract.tcl,5_4_route_extract)
+	$(call orfs_run,flow/route_repair.tcl,5_4_route_repair)
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # =============================================================================
@@ -157,7 +178,7 @@ $(STAMPS)/route.$(ROUTE_KEY): | $(STAMPS)/grt.$(GRT_KEY)
 # =============================================================================
 final: $(STAMPS)/final.$(FINAL_KEY)
 
-$(STAMPS)/final.$(FINAL_KEY): | $(STAMPS)/route.$(ROUTE_KEY)
+$(STAMPS)/final.$(FINAL_KEY): | $(STAMPS)/fix.$(FIX_KEY)
 	rm -f $(STAMPS)/final.*
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-gds
@@ -194,7 +215,7 @@ own-checks:
 # CI flow: through global placement, with the structural checks
 # =============================================================================
 ci-flow: gp
-	REPORT_ODB=3_3_place_gp.odb CHECK_SDC=$(FUNC_SDC) $(call orfs_run,ci_checks.tcl,3_3_ci_checks)
+	REPORT_ODB=3_3_place_gp.odb CHECK_SDC=$(FUNC_SDC) $(call orfs_run,scripts/ci_checks.tcl,3_3_ci_checks)
 
 CHECK_ODB ?= 3_place.odb
 

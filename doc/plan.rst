@@ -712,14 +712,14 @@ south  ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``  35     
 The ``clk`` pin is at the middle of the south edge. The tree is built from
 it as an H-tree by the flow's clock tree step, with a BUFx16f at the root,
 BUFx12f at the branch points and leaf buffers of BUFx4 to BUFx12f, each
-serving a cluster of about ten flops. Every clock net above the leaves
-carries a non-default rule of double spacing on M4 to M7. The width stays
-at the default, because the kit allows only rectangles on M2 to M7, and a
-wider wire that meets a via or a default-width segment breaks that rule. Clock
-nets route on M4 to M7. The global router sets one layer range for every
-clock net, so the trunk and branches are not held to M6 and M7 alone, and
-the leaf nets reach the flop pins through M4. The ``reg_clk`` tree is built
-the same way from its own pin.
+serving a cluster of about ten flops. Every clock net above the leaves,
+the trunk and the H-tree, is routed on M6 and M7 with a non-default rule of
+double spacing. The width stays at the default, because the kit allows
+only rectangles on M2 to M7, and a wider wire that meets a via or a
+default-width segment breaks that rule. The leaf nets route on the signal
+layers with the default rule, so that they reach the flop pins without a
+via stack from M6. The ``reg_clk`` tree is built the same way from its
+own pin.
 
 The SRAM clock pins, at the north end of each macro's pin edge, hang on the
 register tree. The clock tree step takes them off the clock net, builds the
@@ -733,8 +733,12 @@ the earliest arrival over all flop and macro clock pins together, is at most
 80 ps. A macro pin may be tapped up to 20 ps early to help the SRAM read
 path, and that comes out of the same 80 ps, so the flops' own spread is at
 most 60 ps. Registers on port paths stay within 5% of the period of the mean
-arrival (42 ps for ``clk``). The SRAMs' 50 ps hold at FF is met by delay
-cells on the SRAM input nets where the tree alone does not meet it.
+arrival (42 ps for ``clk``). The tree builder does not know which registers
+those are, so the repair stage after detailed routing moves a port register
+that arrives more than 34 ps from the mean onto a leaf within 40 um whose
+arrival is nearer the mean, at most two to a leaf, and both leaf nets are
+routed again. The SRAMs' 50 ps hold at FF is met by delay cells on the SRAM
+input nets where the tree alone does not meet it.
 
 12.2 Power grid
 ---------------

@@ -130,6 +130,24 @@ export SKIP_ANTENNA_REPAIR          = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # =============================================================================
+# Route repair
+# =============================================================================
+# The flow's extraction read the same setup and hold misses as sign-off on
+# run r08's routed database (-6.4 ps at SS, -2.0 ps hold at FF, 54 setup
+# and 3 hold endpoints), so small margins serve here.
+export ROUTE_SETUP_MARGIN   = 10
+export ROUTE_HOLD_MARGIN    = 5
+
+# Port registers further than this from the mean arrival move to another
+# leaf, within the reach given. The figure is of late arrivals, 5% above
+# sign-off's midway ones, so 36 ps stands for 34 ps against sign-off's
+# 42 ps. A leaf takes at most two moved registers, so that its own arrival
+# stays where it was measured.
+export ROUTE_PORT_SKEW_PS   = 36
+export ROUTE_PORT_LEAF_UM   = 40
+export ROUTE_PORT_LEAF_ADDS = 2
+
+# =============================================================================
 # Finishing
 # =============================================================================
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl

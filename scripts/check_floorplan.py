@@ -285,6 +285,8 @@ def check_pins(checks, block, settings):
     for key in ("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "IO_PLACER_H", "IO_PLACER_V"):
         value = settings.get(key)
         checks.check(value in SIGNAL_LAYERS, f"setting {key} within M1 to M7", str(value))
+    trunk = (settings.get("MIN_CLK_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER"))
+    checks.check(trunk == ("M6", "M7"), "clock trunk and H-tree on M6 to M7", "-".join(str(v) for v in trunk))
 
 
 # =============================================================================

@@ -1,0 +1,233 @@
+# =============================================================================
+# route_repair.tcl : setup and hold repair on the routed database
+# =============================================================================
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_2_route_drt.odb
+
+set block [ord::get_db_block]
+
+proc report_slacks { label } {
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    set setup [expr { 1e12 * [sta::worst_slack_scene $scene max] }]
+    set hold [expr { 1e12 * [sta::worst_slack_scene $scene min] }]
+    puts [format "route_repair: %-8s %-3s worst setup %8.1f ps, worst hold %8.1f ps" $label $corner $setup $hold]
+  }
+  puts [format "route_repair: %-8s setup violations %d, hold violations %d" $label \
+    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+}
+
+# =============================================================================
+# Extracted parasitics and the func constraints
+# =============================================================================
+# The SPEF comes from a session of its own, because extraction drops the
+# router's patches from the database in memory. One extraction serves both
+# corners, since the kit has a single rule set. The SDC is read once, after
+# the SPEF, so that the port budgets count from the routed tree.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_drt.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+report_slacks before
+
+# =============================================================================
+# Repair
+# =============================================================================
+# Snapshot of every cell and every net's pins, to find what repair touches
+set cells [dict create]
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+
+set net_pins [dict create]
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  dict set net_pins [$net getName] [net_pins $net]
+}
+
+set_dont_use $::env(DONT_USE_CELLS)
+global_route -start_incremental
+
+# =============================================================================
+# Port registers on the routed tree
+# =============================================================================
+# A register on a port path is held within 5% of the period of the clock's
+# mean arrival. The tree places scan chain ends and edge registers on any
+# leaf, so one that arrives too far off moves to a nearby leaf of the same
+# clock whose arrival is closest to the mean. Arrivals are the late ones at
+# the slow corner, so that offsets read 5% above sign-off's.
+source [file join [file dirname [info script]] .. scripts port_registers.tcl]
+
+set leaves [dict create]
+set leaf_clock [dict create]
+set registers [dict create]
+set clock_sum [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  set arrival [get_property $pin arrival_max_rise]
+  set clocks [get_property $pin clocks]
+  if { $arrival eq "" || [llength $clocks] != 1 } {
+    continue
+  }
+  set clock [get_name [lindex $clocks 0]]
+  dict set registers [$inst getName] [list $iterm $arrival]
+  dict lappend leaves [$net getName] $arrival
+  dict set leaf_clock [$net getName] $clock
+  dict lappend clock_sum $clock $arrival
+}
+
+set mean [dict create]
+dict for {clock arrivals} $clock_sum {
+  dict set mean $clock [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+}
+
+set leaf_arrival [dict create]
+dict for {name arrivals} $leaves {
+  set net [$block findNet $name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  if { $driver eq "" } {
+    continue
+  }
+  set average [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+  lassign [$driver getLocation] x y
+  dict set leaf_arrival $name [list $average $x $y [dict get $leaf_clock $name]]
+}
+
+set tolerance $::env(ROUTE_PORT_SKEW_PS)
+set reach [expr { $::env(ROUTE_PORT_LEAF_UM) * [$block getDbUnitsPerMicron] }]
+set moved 0
+set taken [dict create]
+dict for {name side} [port_registers $registers] {
+  lassign [dict get $registers $name] iterm arrival
+  set net [$iterm getNet]
+  set clock [dict get $leaf_clock [$net getName]]
+  set clock_mean [dict get $mean $clock]
+  if { abs($arrival - $clock_mean) <= $tolerance } {
+    continue
+  }
+  lassign [[$iterm getInst] getLocation] rx ry
+  set best ""
+  set best_offset [expr { abs($arrival - $clock_mean) }]
+  dict for {leaf figures} $leaf_arrival {
+    lassign $figures leaf_time lx ly other_clock
+    if { $other_clock ne $clock || abs($lx - $rx) + abs($ly - $ry) > $reach } {
+      continue
+    }
+    if { [dict exists $taken $leaf] && [dict get $taken $leaf] >= $::env(ROUTE_PORT_LEAF_ADDS) } {
+      continue
+    }
+    if { abs($leaf_time - $clock_mean) < $best_offset } {
+      set best $leaf
+      set best_offset [expr { abs($leaf_time - $clock_mean) }]
+    }
+  }
+  if { $best eq "" } {
+    puts [format "route_repair: %s at %+.1f ps of the mean, no better leaf within reach" $name [expr { $arrival - $clock_mean }]]
+    continue
+  }
+  puts [format "route_repair: %s (%s) from %s at %+.1f ps to %s at %+.1f ps of the mean" $name $side \
+    [$net getName] [expr { $arrival - $clock_mean }] $best [expr { [lindex [dict get $leaf_arrival $best] 0] - $clock_mean }]]
+  $iterm disconnect
+  $iterm connect [$block findNet $best]
+  dict incr taken $best
+  incr moved
+}
+puts "route_repair: $moved port registers moved to another leaf"
+
+# Changed nets take global-route estimates from here on. The margins cover
+# the difference between this extraction and sign-off's.
+repair_timing -setup -hold -setup_margin $::env(ROUTE_SETUP_MARGIN) \
+  -hold_margin $::env(ROUTE_HOLD_MARGIN) -skip_gate_cloning -verbose
+
+# Only new and resized cells move in legalization.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName] \
+         && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+report_slacks repaired
+
+# =============================================================================
+# Wires of the changed nets
+# =============================================================================
+# A net loses its detailed wire when a pin of it was added, removed,
+# resized or moved, so that the detailed router takes it again.
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if { [dict exists $cells $name] && [dict get $cells $name] eq $now } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      dict set changed [$net getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set name [$net getName]
+  if { ![dict exists $net_pins $name] || [dict get $net_pins $name] ne [net_pins $net] } {
+    dict set changed $name 1
+  }
+}
+
+set destroyed 0
+foreach name [dict keys $changed] {
+  set wire [[$block findNet $name] getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+set added [expr { [llength [$block getInsts]] - [dict size $cells] }]
+puts "route_repair: $added cells added, [dict size $changed] nets changed, $destroyed wires removed"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
+
+# =============================================================================
+# Detailed routing of the changed nets
+# =============================================================================
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze_repair.log -verbose 1
+if { ![design_is_routed] } {
+  error "route_repair: design has unrouted nets"
+}
+
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
