@@ -36,6 +36,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 report_slacks before
 
+# The arbitration change of the ECO revision needs 60 ps on these paths.
+set arb_path [find_timing_paths -path_delay max -through [get_pins -hierarchical u_cache/u_bank_arb/*]]
+puts [format "route_repair: before   worst setup through mc_bank_arb %.1f ps" [get_property $arb_path slack]]
+
 # =============================================================================
 # Repair
 # =============================================================================
