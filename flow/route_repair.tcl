@@ -212,6 +212,26 @@ foreach net [$block getNets] {
   }
 }
 
+# Signal nets in the markers that detailed routing left are routed again
+# from scratch as well.
+set markers $::env(REPORTS_DIR)/5_route_drc.rpt
+if { ![file exists $markers] } {
+  error "route_repair: no report $markers from detailed routing"
+}
+set handle [open $markers]
+set marked 0
+foreach line [split [read $handle] "\n"] {
+  foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+    set net [$block findNet $name]
+    if { $net ne "NULL" && ![$net isSpecial] && ![dict exists $changed $name] } {
+      dict set changed $name 1
+      incr marked
+    }
+  }
+}
+close $handle
+puts "route_repair: $marked signal nets in the markers of detailed routing"
+
 set destroyed 0
 foreach name [dict keys $changed] {
   set wire [[$block findNet $name] getWire]
