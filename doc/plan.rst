@@ -960,6 +960,7 @@ skew                                             at most 80 ps, flops and macro 
 SLVT share                                       at most 25% of cells                        own check ``slvt_share``
 outline and utilization                          near 4:3, 50% at the start (section 11.1)   own checks ``utilization``, ``aspect``
 routing layers                                   signals M1 to M7, power M8 and M9           ``signoff`` routing, floorplan check
+clock trunk and H-tree                           M6 and M7 (section 12.1)                    own check ``clock_layers``
 static IR drop                                   at most 3% a rail at SS (18.9 mV)           ``signoff`` ir
 global routing                                   no overflow                                 own check ``gr_overflow``
 macro pin access                                 no violation at any macro                   own check ``macro_pin_access``
@@ -990,6 +991,11 @@ key                   measured                                                ru
 ``macro_pin_access``  macro pins that the router's log names without an       the routed database, the detailed
                       access point, connected macro pins without a routed     router's log and its marker report
                       net, and router markers within 1 um of a macro pin
+                      (the repair stage's routing log and markers, where it
+                      ran)
+``clock_layers``      share of the trunk and H-tree wire (clock nets whose    the routed database
+                      loads are all tree buffers) on M6 and M7, at least 90%,
+                      and unrouted trunk nets
 ``insertion``         latest clock arrival at every flop and macro clock      the latest database from the clock tree on
                       pin of ``clk`` and ``reg_clk``, at SS and FF
 ``skew``              latest minus earliest arrival within each clock's       the latest database from the clock tree on
