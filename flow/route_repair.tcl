@@ -248,8 +248,59 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # =============================================================================
 # Detailed routing of the changed nets
 # =============================================================================
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze_repair.log -verbose 1
+# The router can stop with DRT-1231 on a pin whose cell, or a cell beside
+# it, changed master, when the new row context leaves the pin no access
+# point. Those cells take back their routed masters, the pin's net loses its
+# wire, and routing starts again.
+proc reverted_cells { inst } {
+  global cells
+  set box [$inst getBBox]
+  set reverted {}
+  foreach other [[ord::get_db_block] getInsts] {
+    set name [$other getName]
+    if { ![dict exists $cells $name] } {
+      continue
+    }
+    set old [lindex [dict get $cells $name] 0]
+    set near [$other getBBox]
+    if { $old eq [[$other getMaster] getName] || [$near yMin] != [$box yMin] \
+           || [$near xMax] < [$box xMin] - 1000 || [$near xMin] > [$box xMax] + 1000 } {
+      continue
+    }
+    $other swapMaster [[ord::get_db] findMaster $old]
+    lappend reverted "$name ($old)"
+  }
+  return $reverted
+}
+
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt \
+      -output_maze $::env(RESULTS_DIR)/maze_repair.log -verbose 1
+  } message]
+  set output [utl::teeStringEnd]
+  if { !$failed } {
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+  if { $attempt >= 3 || [llength $pins] == 0 } {
+    error "route_repair: detailed routing failed: $message"
+  }
+  foreach {- pin} $pins {
+    set name [string range $pin 0 [expr { [string last / $pin] - 1 }]]
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" } {
+      error "route_repair: no cell $name for pin $pin"
+    }
+    set iterm [$inst findITerm [string range $pin [expr { [string last / $pin] + 1 }] end]]
+    set wire [[$iterm getNet] getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    puts "route_repair: no access to $pin, masters taken back: [reverted_cells $inst]"
+  }
+}
 if { ![design_is_routed] } {
   error "route_repair: design has unrouted nets"
 }
