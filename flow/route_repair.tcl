@@ -166,7 +166,9 @@ puts "route_repair: $moved port registers moved to another leaf"
 repair_timing -setup -hold -setup_margin $::env(ROUTE_SETUP_MARGIN) \
   -hold_margin $::env(ROUTE_HOLD_MARGIN) -skip_gate_cloning -verbose
 
-# Only new and resized cells move in legalization.
+# Only new and resized cells move in legalization. They keep a site free
+# on each side, so that they leave the pins of their routed neighbours an
+# access point.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -176,7 +178,9 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+set_placement_padding -global -left 1 -right 1
 detailed_placement
+set_placement_padding -global -left 0 -right 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -258,13 +262,17 @@ proc reverted_cells { inst } {
   set reverted {}
   foreach other [[ord::get_db_block] getInsts] {
     set name [$other getName]
+    set near [$other getBBox]
+    if { [$near yMin] != [$box yMin] || [$near xMax] < [$box xMin] - 1000 \
+           || [$near xMin] > [$box xMax] + 1000 } {
+      continue
+    }
     if { ![dict exists $cells $name] } {
+      puts "route_repair: new cell $name beside [$inst getName]"
       continue
     }
     set old [lindex [dict get $cells $name] 0]
-    set near [$other getBBox]
-    if { $old eq [[$other getMaster] getName] || [$near yMin] != [$box yMin] \
-           || [$near xMax] < [$box xMin] - 1000 || [$near xMin] > [$box xMax] + 1000 } {
+    if { $old eq [[$other getMaster] getName] } {
       continue
     }
     $other swapMaster [[ord::get_db] findMaster $old]
