@@ -252,10 +252,11 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # =============================================================================
 # Detailed routing of the changed nets
 # =============================================================================
-# The router can stop with DRT-1231 on a pin whose cell, or a cell beside
-# it, changed master, when the new row context leaves the pin no access
-# point. Those cells take back their routed masters, the pin's net loses its
-# wire, and routing starts again.
+# The router can stop with DRT-1231, a pin without an access point, on a
+# routed net that repair did not touch (in run r10, the scan enable pins
+# of two flops, one in each attempt). The pin's net then loses its wire,
+# cells of the row within 1 um that changed master take back their routed
+# ones, and routing starts again.
 proc reverted_cells { inst } {
   global cells
   set box [$inst getBBox]
