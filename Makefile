@@ -159,10 +159,11 @@ $(STAMPS)/route.$(ROUTE_KEY): | $(STAMPS)/grt.$(GRT_KEY)
 # =============================================================================
 # Repair on the routed database
 # =============================================================================
-# Setup and hold are repaired on extracted parasitics, and port registers
-# that arrive too far from the mean move to another leaf. Only the changed
-# nets are routed again. The routed database is kept as 5_2_route_drt.odb,
-# so that this stage can be run again on its own.
+# Setup is repaired on extracted parasitics by swaps of threshold voltage,
+# which keep every wire, and port registers that arrive too far from the
+# mean move to another leaf. Only the nets that changed are routed again.
+# The routed database is kept as 5_2_route_drt.odb, so that this stage can
+# be run again on its own.
 fix: $(STAMPS)/fix.$(FIX_KEY)
 
 $(STAMPS)/fix.$(FIX_KEY): | $(STAMPS)/route.$(ROUTE_KEY)

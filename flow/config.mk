@@ -134,9 +134,8 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # =============================================================================
 # The flow's extraction read the same setup and hold misses as sign-off on
 # run r08's routed database (-6.4 ps at SS, -2.0 ps hold at FF, 54 setup
-# and 3 hold endpoints), so small margins serve here.
+# and 3 hold endpoints), so a small setup margin serves here.
 export ROUTE_SETUP_MARGIN   = 10
-export ROUTE_HOLD_MARGIN    = 5
 
 # Port registers further than this from the mean arrival move to another
 # leaf, within the reach given. The figure is of late arrivals, 5% above

@@ -65,7 +65,19 @@ foreach net [$block getNets] {
   dict set net_pins [$net getName] [net_pins $net]
 }
 
+# =============================================================================
+# Setup by threshold voltage
+# =============================================================================
+# The kit's LVT and SLVT cells share their pin shapes, so a swap between
+# them leaves every routed wire valid. Setup is repaired by such swaps
+# alone, before incremental routing starts, so that no wire is touched.
+# The margin covers the difference between this extraction and sign-off's.
 set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -setup -sequence vt_swap -setup_margin $::env(ROUTE_SETUP_MARGIN) \
+  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
+  -skip_size_down -skip_last_gasp -verbose
+report_slacks swapped
+
 global_route -start_incremental
 
 # =============================================================================
@@ -161,43 +173,26 @@ dict for {name side} [port_registers $registers] {
 }
 puts "route_repair: $moved port registers moved to another leaf"
 
-# Changed nets take global-route estimates from here on. The margins cover
-# the difference between this extraction and sign-off's.
-repair_timing -setup -hold -setup_margin $::env(ROUTE_SETUP_MARGIN) \
-  -hold_margin $::env(ROUTE_HOLD_MARGIN) -skip_gate_cloning -verbose
-
-# Only new and resized cells move in legalization. They keep a site free
-# on each side, so that they leave the pins of their routed neighbours an
-# access point.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName] \
-         && [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-set_placement_padding -global -left 0 -right 0
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-report_slacks repaired
-
 # =============================================================================
 # Wires of the changed nets
 # =============================================================================
-# A net loses its detailed wire when a pin of it was added, removed,
-# resized or moved, so that the detailed router takes it again.
+# A net loses its detailed wire when a pin of it was added, removed or
+# moved to another cell footprint, so that the detailed router takes it
+# again. A swap of threshold voltage keeps the wires.
+proc footprint { master_name } {
+  regsub {_ASAP7_75t_(L|SL|R)$} $master_name {} base
+  return $base
+}
+
 set changed [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if { [dict exists $cells $name] && [dict get $cells $name] eq $now } {
-    continue
+  set now [list [footprint [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient]]
+  if { [dict exists $cells $name] } {
+    lassign [dict get $cells $name] master location orient
+    if { [list [footprint $master] $location $orient] eq $now } {
+      continue
+    }
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -215,26 +210,6 @@ foreach net [$block getNets] {
     dict set changed $name 1
   }
 }
-
-# Signal nets in the markers that detailed routing left are routed again
-# from scratch as well.
-set markers $::env(REPORTS_DIR)/5_route_drc.rpt
-if { ![file exists $markers] } {
-  error "route_repair: no report $markers from detailed routing"
-}
-set handle [open $markers]
-set marked 0
-foreach line [split [read $handle] "\n"] {
-  foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-    set net [$block findNet $name]
-    if { $net ne "NULL" && ![$net isSpecial] && ![dict exists $changed $name] } {
-      dict set changed $name 1
-      incr marked
-    }
-  }
-}
-close $handle
-puts "route_repair: $marked signal nets in the markers of detailed routing"
 
 set destroyed 0
 foreach name [dict keys $changed] {
@@ -282,7 +257,7 @@ proc reverted_cells { inst } {
   return $reverted
 }
 
-for {set attempt 1} {1} {incr attempt} {
+for {set attempt 1} {[dict size $changed] > 0} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {
     detailed_route -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt \
