@@ -57,7 +57,7 @@ CTS_KEY   := $(shell $(KEY) --after $(DP_KEY) --section 'Clock tree' flow/cts_pr
 GRT_KEY   := $(shell $(KEY) --after $(CTS_KEY) --section Routing flow/route_pre.tcl)
 ROUTE_KEY := $(shell $(KEY) --after $(GRT_KEY))
 FIX_KEY   := $(shell $(KEY) --after $(ROUTE_KEY) --section 'Route repair' \
-  flow/route_extract.tcl flow/route_repair.tcl scripts/port_registers.tcl)
+  flow/route_extract.tcl flow/route_repair.tcl flow/route_swap.tcl scripts/port_registers.tcl)
 FINAL_KEY := $(shell $(KEY) --after $(FIX_KEY) --section Finishing flow/final_pre.tcl)
 
 # A stamp whose database has gone is void.
@@ -161,9 +161,8 @@ $(STAMPS)/route.$(ROUTE_KEY): | $(STAMPS)/grt.$(GRT_KEY)
 # =============================================================================
 # Setup is repaired on extracted parasitics by swaps of threshold voltage,
 # which keep every wire, and port registers that arrive too far from the
-# mean move to another leaf. Only the nets that changed are routed again.
-# The routed database is kept as 5_2_route_drt.odb, so that this stage can
-# be run again on its own.
+# mean are reported. The routed database is kept as 5_2_route_drt.odb, so
+# that this stage can be run again on its own.
 fix: $(STAMPS)/fix.$(FIX_KEY)
 
 $(STAMPS)/fix.$(FIX_KEY): | $(STAMPS)/route.$(ROUTE_KEY)
@@ -171,6 +170,7 @@ $(STAMPS)/fix.$(FIX_KEY): | $(STAMPS)/route.$(ROUTE_KEY)
 	EXTRACT_ODB=5_2_route_drt.odb EXTRACT_SPEF=$(RESULTS)/5_2_route_drt.spef \
 	  $(call orfs_run,flow/route_extract.tcl,5_4_route_extract)
 	$(call orfs_run,flow/route_repair.tcl,5_4_route_repair)
+	$(call orfs_run,flow/route_swap.tcl,5_4_route_swap)
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 

@@ -734,10 +734,9 @@ the earliest arrival over all flop and macro clock pins together, is at most
 path, and that comes out of the same 80 ps, so the flops' own spread is at
 most 60 ps. Registers on port paths stay within 5% of the period of the mean
 arrival (42 ps for ``clk``). The tree builder does not know which registers
-those are, so the repair stage after detailed routing moves a port register
-that arrives more than 34 ps from the mean onto a leaf within 40 um whose
-arrival is nearer the mean, at most two to a leaf, and both leaf nets are
-routed again. The SRAMs' 50 ps hold at FF is met by delay cells on the SRAM
+those are, so the repair stage after detailed routing reports each port
+register that arrives more than 34 ps from the mean, with a leaf within
+40 um whose arrival is nearer the mean. The SRAMs' 50 ps hold at FF is met by delay cells on the SRAM
 input nets where the tree alone does not meet it.
 
 12.2 Power grid

@@ -137,11 +137,11 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # and 3 hold endpoints), so a small setup margin serves here.
 export ROUTE_SETUP_MARGIN   = 10
 
-# Port registers further than this from the mean arrival move to another
-# leaf, within the reach given. The figure is of late arrivals, 5% above
-# sign-off's midway ones, so 36 ps stands for 34 ps against sign-off's
-# 42 ps. A leaf takes at most two moved registers, so that its own arrival
-# stays where it was measured.
+# Port registers further than this from the mean arrival are reported,
+# with the leaf within the reach given whose arrival is nearest the mean.
+# The figure is of late arrivals, 5% above sign-off's midway ones, so
+# 36 ps stands for 34 ps against sign-off's 42 ps. A leaf is named for two
+# registers at most.
 export ROUTE_PORT_SKEW_PS   = 36
 export ROUTE_PORT_LEAF_UM   = 40
 export ROUTE_PORT_LEAF_ADDS = 2

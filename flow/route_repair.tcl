@@ -41,53 +41,61 @@ set arb_path [find_timing_paths -path_delay max -through [get_pins -hierarchical
 puts [format "route_repair: before   worst setup through mc_bank_arb %.1f ps" [get_property $arb_path slack]]
 
 # =============================================================================
-# Repair
-# =============================================================================
-# Snapshot of every cell and every net's pins, to find what repair touches
-set cells [dict create]
-foreach inst [$block getInsts] {
-  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-
-proc net_pins { net } {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  return [lsort $pins]
-}
-
-set net_pins [dict create]
-foreach net [$block getNets] {
-  if { [$net isSpecial] } {
-    continue
-  }
-  dict set net_pins [$net getName] [net_pins $net]
-}
-
-# =============================================================================
 # Setup by threshold voltage
 # =============================================================================
 # The kit's LVT and SLVT cells share their pin shapes, so a swap between
-# them leaves every routed wire valid. Setup is repaired by such swaps
-# alone, before incremental routing starts, so that no wire is touched.
-# The margin covers the difference between this extraction and sign-off's.
+# them leaves every routed wire valid. Setup is repaired here by such swaps
+# alone, and only the list of swaps leaves this session. The resizer's
+# swaps remove the wires of the nets they touch, and run only with the
+# global router started, so route_swap.tcl applies the list to the routed
+# database in a session of its own. The margin covers the difference
+# between this extraction and sign-off's.
+set cells [dict create]
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [[$inst getMaster] getName]
+}
+
 set_dont_use $::env(DONT_USE_CELLS)
+global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin $::env(ROUTE_SETUP_MARGIN) \
   -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
   -skip_size_down -skip_last_gasp -verbose
 report_slacks swapped
 
-global_route -start_incremental
+proc footprint { master_name } {
+  regsub {_ASAP7_75t_(L|SL|R)$} $master_name {} base
+  return $base
+}
+
+if { [llength [$block getInsts]] != [dict size $cells] } {
+  error "route_repair: repair added or removed cells"
+}
+set handle [open $::env(RESULTS_DIR)/5_4_route_swaps.txt w]
+set swaps 0
+foreach inst [$block getInsts] {
+  set old [dict get $cells [$inst getName]]
+  set new [[$inst getMaster] getName]
+  if { $old eq $new } {
+    continue
+  }
+  if { [footprint $old] ne [footprint $new] } {
+    error "route_repair: [$inst getName] changed from $old to $new, not a swap of threshold voltage"
+  }
+  puts $handle "[$inst getName] $new"
+  incr swaps
+}
+close $handle
+puts "route_repair: $swaps swaps of threshold voltage"
 
 # =============================================================================
 # Port registers on the routed tree
 # =============================================================================
 # A register on a port path is held within 5% of the period of the clock's
 # mean arrival. The tree places scan chain ends and edge registers on any
-# leaf, so one that arrives too far off moves to a nearby leaf of the same
-# clock whose arrival is closest to the mean. Arrivals are the late ones at
-# the slow corner, so that offsets read 5% above sign-off's.
+# leaf, so each one that arrives too far off is reported with the nearby
+# leaf of the same clock whose arrival is closest to the mean. Arrivals are
+# the late ones at the slow corner, so that offsets read 5% above
+# sign-off's.
 source [file join [file dirname [info script]] .. scripts port_registers.tcl]
 
 set leaves [dict create]
@@ -164,129 +172,10 @@ dict for {name side} [port_registers $registers] {
     puts [format "route_repair: %s at %+.1f ps of the mean, no better leaf within reach" $name [expr { $arrival - $clock_mean }]]
     continue
   }
-  puts [format "route_repair: %s (%s) from %s at %+.1f ps to %s at %+.1f ps of the mean" $name $side \
+  puts [format "route_repair: %s (%s) on %s at %+.1f ps, %s at %+.1f ps of the mean" $name $side \
     [$net getName] [expr { $arrival - $clock_mean }] $best [expr { [lindex [dict get $leaf_arrival $best] 0] - $clock_mean }]]
-  $iterm disconnect
-  $iterm connect [$block findNet $best]
   dict incr taken $best
   incr moved
 }
-puts "route_repair: $moved port registers moved to another leaf"
+puts "route_repair: $moved port registers over [format %.0f $tolerance] ps of the mean"
 
-# =============================================================================
-# Wires of the changed nets
-# =============================================================================
-# A net loses its detailed wire when a pin of it was added, removed or
-# moved to another cell footprint, so that the detailed router takes it
-# again. A swap of threshold voltage keeps the wires.
-proc footprint { master_name } {
-  regsub {_ASAP7_75t_(L|SL|R)$} $master_name {} base
-  return $base
-}
-
-set changed [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [footprint [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient]]
-  if { [dict exists $cells $name] } {
-    lassign [dict get $cells $name] master location orient
-    if { [list [footprint $master] $location $orient] eq $now } {
-      continue
-    }
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] } {
-      dict set changed [$net getName] 1
-    }
-  }
-}
-foreach net [$block getNets] {
-  if { [$net isSpecial] } {
-    continue
-  }
-  set name [$net getName]
-  if { ![dict exists $net_pins $name] || [dict get $net_pins $name] ne [net_pins $net] } {
-    dict set changed $name 1
-  }
-}
-
-set destroyed 0
-foreach name [dict keys $changed] {
-  set wire [[$block findNet $name] getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-set added [expr { [llength [$block getInsts]] - [dict size $cells] }]
-puts "route_repair: $added cells added, [dict size $changed] nets changed, $destroyed wires removed"
-
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
-
-# =============================================================================
-# Detailed routing of the changed nets
-# =============================================================================
-# The router can stop with DRT-1231, a pin without an access point, on a
-# routed net that repair did not touch (in run r10, the scan enable pins
-# of two flops, one in each attempt). The pin's net then loses its wire,
-# cells of the row within 1 um that changed master take back their routed
-# ones, and routing starts again.
-proc reverted_cells { inst } {
-  global cells
-  set box [$inst getBBox]
-  set reverted {}
-  foreach other [[ord::get_db_block] getInsts] {
-    set name [$other getName]
-    set near [$other getBBox]
-    if { [$near yMin] != [$box yMin] || [$near xMax] < [$box xMin] - 1000 \
-           || [$near xMin] > [$box xMax] + 1000 } {
-      continue
-    }
-    if { ![dict exists $cells $name] } {
-      puts "route_repair: new cell $name beside [$inst getName]"
-      continue
-    }
-    set old [lindex [dict get $cells $name] 0]
-    if { $old eq [[$other getMaster] getName] } {
-      continue
-    }
-    $other swapMaster [[ord::get_db] findMaster $old]
-    lappend reverted "$name ($old)"
-  }
-  return $reverted
-}
-
-for {set attempt 1} {[dict size $changed] > 0} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt \
-      -output_maze $::env(RESULTS_DIR)/maze_repair.log -verbose 1
-  } message]
-  set output [utl::teeStringEnd]
-  if { !$failed } {
-    break
-  }
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-  if { $attempt >= 3 || [llength $pins] == 0 } {
-    error "route_repair: detailed routing failed: $message"
-  }
-  foreach {- pin} $pins {
-    set name [string range $pin 0 [expr { [string last / $pin] - 1 }]]
-    set inst [$block findInst $name]
-    if { $inst eq "NULL" } {
-      error "route_repair: no cell $name for pin $pin"
-    }
-    set iterm [$inst findITerm [string range $pin [expr { [string last / $pin] + 1 }] end]]
-    set wire [[$iterm getNet] getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-    puts "route_repair: no access to $pin, masters taken back: [reverted_cells $inst]"
-  }
-}
-if { ![design_is_routed] } {
-  error "route_repair: design has unrouted nets"
-}
-
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
