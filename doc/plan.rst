@@ -990,11 +990,9 @@ key                   measured                                                ru
 ``macro_pin_access``  macro pins that the router's log names without an       the routed database, the detailed
                       access point, connected macro pins without a routed     router's log and its marker report
                       net, and router markers within 1 um of a macro pin
-                      (the repair stage's routing log and markers, where it
-                      ran)
 ``clock_layers``      share of the trunk and H-tree wire (clock nets whose    the routed database
-                      loads are all tree buffers) on M6 and M7, at least 90%,
-                      and unrouted trunk nets
+                      loads are all tree buffers) on M6 and M7, at least
+                      90%, and unrouted trunk nets
 ``insertion``         latest clock arrival at every flop and macro clock      the latest database from the clock tree on
                       pin of ``clk`` and ``reg_clk``, at SS and FF
 ``skew``              latest minus earliest arrival within each clock's       the latest database from the clock tree on

@@ -31,11 +31,15 @@ r08   r08-first-signoff.rst       62721a0     GDS,       -6.4         -0.122  -2
                                               sign-off
 r09   r09-fixes-to-global-        4c4dc50     global     +20.3        n/a     +15.0     0      n/a       n/a
       route.rst                                 route
+r10   r10-clock-layers-and-       4c4dc50     GDS,       +11.2        0       -4.5      0      6,097     11,698
+      route-repair.rst                        sign-off
 ====  ==========================  ==========  =========  ===========  ======  ========  =====  ========  ==========
 
-For run r08 the figures are the ``signoff`` command's, with extracted
-parasitics: setup at SS, hold at FF, and the DRC markers of the kit's deck
-outside the classes that stock blocks also break.
+For runs r08 and r10 the figures are the ``signoff`` command's, with
+extracted parasitics: setup at SS, hold at FF, and the DRC markers of the
+kit's deck outside the classes that stock blocks also break. Run r10 used
+run r09's database up to the clock tree and the flow of commit 9f02e11
+after it.
 
 The RTL is frozen at commit af427ab (md5 of the concatenated ``rtl/*.sv``
 8213c10d). Every later change to ``rtl/`` names, in its commit message,

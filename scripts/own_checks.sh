@@ -83,15 +83,8 @@ run_check "utilization aspect" openroad_py check_floorplan.py "$database" --only
 # =============================================================================
 run_check gr_overflow python3 "$root/scripts/check_global_route.py" "$logs/5_1_grt.log"
 
-# The repair stage's detailed routing, where it ran, is the last one.
-route_drc=$reports/5_route_drc.rpt
-route_log=$logs/5_2_route.log
-if [[ -f $logs/5_4_route_repair.log ]]; then
-  route_drc=$reports/5_route_repair_drc.rpt
-  route_log=$logs/5_4_route_repair.log
-fi
 run_check macro_pin_access openroad_py check_macro_access.py "$(latest 5_route.odb 6_final.odb)" \
-  --drc "$route_drc" --log "$route_log"
+  --drc "$reports/5_route_drc.rpt" --log "$logs/5_2_route.log"
 
 run_check clock_layers openroad_py check_clock_layers.py "$(latest 6_final.odb 5_route.odb)"
 
