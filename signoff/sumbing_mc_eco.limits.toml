@@ -4,7 +4,7 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling on the synthesized size: twice the planned 50,000 cells.
+# Ceiling on the synthesized size: twice the specification's 50,000 cells.
 cells = 100000
 
 [limits]
@@ -68,3 +68,9 @@ output_ns = [0.0, 1.600]
 [[goal]]
 figure = "bench_compound16_cycles"
 max = 184
+
+# Outline at RTL freeze: 236.79 x 178.74 um die, 232.47 x 174.42 um core at
+# 50% starting utilization and 4:3
+[[goal]]
+figure = "die_area_um2"
+max = 42330
