@@ -303,3 +303,4 @@ ci:
 	signoff run signoff/sumbing_mc.toml -j $(NUM_CORES) --early $(RESULTS)/3_3_place_gp.odb \
 	  --out $(SIGNOFF_OUT)/sumbing_mc.early
 	$(MAKE) check-floorplan CHECK_ODB=3_3_place_gp.odb
+include $(ROOT)/eco/eco.mk
