@@ -23,3 +23,8 @@ eco-src:
 	$(if $(ECO_TB_NEW),cp $(ECO_TB_NEW) $(ECO_SRC)/tb/)
 	cd $(ROOT) && $(PYTHON) eco/design_json.py --base design.json --copy build/eco/src \
 	  --out build/eco/src/design.json
+
+# =============================================================================
+# ECO benches
+# =============================================================================
+include $(ROOT)/eco/tb.mk
