@@ -18,7 +18,7 @@ write_abstract_lef -bloat_occupied_layers $views/sumbing_mc.lef
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $views/sumbing_mc_SS.spef
-write_spef $views/sumbing_mc_FF.spef
+file copy -force $views/sumbing_mc_SS.spef $views/sumbing_mc_FF.spef
 
 # Removed from the flow's folder, as the stock final report does
 file delete -force sumbing_mc.totCap
