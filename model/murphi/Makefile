@@ -18,9 +18,9 @@ CFLAGS      := -std=c11 -O2 -mcx16
 # Variants: name, source model, constant settings
 # ----------------------------------------------------------------------------
 
-PASS_RUNS   := msg pipe_base pipe_eco
+PASS_RUNS   := msg pipe_base pipe_eco pipe_eco_beats
 BROKEN_RUNS := broken_msg_capture broken_msg_no_wait broken_pipe_victim \
-               broken_pipe_capture_eco broken_pipe_no_loss_count \
+               broken_pipe_capture_eco broken_pipe_unqualified \
                broken_pipe_no_issue
 
 msg_model                         := cache_msg
@@ -29,6 +29,13 @@ pipe_base_model                   := cache_pipe
 pipe_base_set                     := REVISION=0
 pipe_eco_model                    := cache_pipe
 pipe_eco_set                      := REVISION=1
+
+# Three beats a line let a lost conflict leave two beats queued with a
+# third in capture, where the ECO's axi_rready falls. With repeated
+# lookups as well the run took 236 to 283 s, too near the limit, so this
+# run leaves them to the one above.
+pipe_eco_beats_model              := cache_pipe
+pipe_eco_beats_set                := REVISION=1 BEATS=3 REPEAT=0
 
 broken_msg_capture_model          := cache_msg
 broken_msg_capture_set            := BROKEN=1
@@ -42,9 +49,9 @@ broken_pipe_victim_expect         := victim is pinned
 broken_pipe_capture_eco_model     := cache_pipe
 broken_pipe_capture_eco_set       := REVISION=1 BROKEN=1
 broken_pipe_capture_eco_expect    := read returns data that is not yet written
-broken_pipe_no_loss_count_model   := cache_pipe
-broken_pipe_no_loss_count_set     := REVISION=1 BROKEN=3
-broken_pipe_no_loss_count_expect  := fill never waits more than three cycles
+broken_pipe_unqualified_model     := cache_pipe
+broken_pipe_unqualified_set       := REVISION=1 BROKEN=3
+broken_pipe_unqualified_expect    := fill refused with no read granted
 broken_pipe_no_issue_model        := cache_pipe
 broken_pipe_no_issue_set          := REVISION=0 BROKEN=4
 broken_pipe_no_issue_expect       := "every strip gets its lines" violated
@@ -93,7 +100,9 @@ $(PASS_RUNS): %: $(BUILD)/%.bin
 	if [ $$status -eq 124 ]; then echo "model $*: FAIL, time-out"; exit 1; fi; \
 	if [ $$status -ne 0 ] || ! grep -q "No error found" $(BUILD)/$*.log; then \
 	  grep -A2 "error trace for" $(BUILD)/$*.log; \
+	  grep -E '^\s*cover .* not hit' $(BUILD)/$*.log; \
 	  echo "model $*: FAIL, see $(BUILD)/$*.log"; exit 1; fi; \
+	grep -E '^\s*cover ' $(BUILD)/$*.log | sed 's/^\s*/model $*: /'; \
 	echo "model $*: PASS"
 
 # ----------------------------------------------------------------------------

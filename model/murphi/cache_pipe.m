@@ -3,23 +3,27 @@
 -- ============================================================================
 
 -- One rule firing is one clock cycle. The rule parameters are the inputs
--- of that cycle (a new strip, an R beat, a bank conflict, a repeated window
+-- of that cycle (a new strip, an R beat, a bank overlap, a repeated window
 -- row), and every register is computed from the values at the start of the
 -- cycle.
 --
--- The Makefile rewrites REVISION and BROKEN.
+-- The Makefile rewrites REVISION, BROKEN, REPEAT and BEATS.
 --   REVISION 0  base, a fill write wins every bank conflict
 --   REVISION 1  ECO, the read wins unless three beats wait or three losses
 --   BROKEN 0    rules as specified
 --   BROKEN 1    a line is valid when its last beat enters the fill queue
 --   BROKEN 2    the registered victim is used even when the lookup before
 --               it took that way
---   BROKEN 3    ECO arbitration without the loss counter
+--   BROKEN 3    ECO conflict taken from the head row's banks alone, whether
+--               or not that row can read, and every refusal counted as a loss
 --   BROKEN 4    no AR is ever issued, for the deadlock check
+--   REPEAT 0    every lookup moves on to the strip's next row
+--   REPEAT 1    a lookup may be made again for the same tiles
 
 const
   REVISION : 0;
   BROKEN   : 0;
+  REPEAT   : 1;
 
   SETS     : 2;
   WAYS     : 2;
@@ -55,6 +59,7 @@ type
   QueueNum : 0..DEPTH;
   Losses   : 0..3;
   WaitNum  : 0..WAIT_CAP;
+  RowCount : 0..PENDING;
 
   LineState : enum { L_INVALID, L_QUEUED, L_FILLING, L_VALID };
 
@@ -92,8 +97,14 @@ type
     way     : array [Row] of array [SetIx] of Way;
     pinned  : array [SetIx] of array [Way] of boolean;
     looked  : RowNum;
-    entered : RowNum;
-    read    : RowNum;
+  end;
+
+  -- A looked-up window row waiting for its bank read. The head entry drives
+  -- the read banks whether or not its lines are valid.
+  QueuedRow : record
+    strip : StripId;
+    row   : Row;
+    last  : boolean;
   end;
 
 var
@@ -106,6 +117,8 @@ var
   losses     : Losses;
   rready     : boolean;
   strips     : array [StripId] of Strip;
+  row_queue  : array [0..PENDING-1] of QueuedRow;
+  row_count  : RowCount;
 
   -- registered the cycle before the lookup
   armed      : boolean;
@@ -121,13 +134,13 @@ var
 -- Functions
 -- ----------------------------------------------------------------------------
 
--- queue count from which the fill write wins every conflict
-function forced_level() : QueueNum;
+-- highest fill queue level that the ports can reach
+function queue_limit() : QueueNum;
 begin
   if REVISION = 0 then
     return 1;
   end;
-  return 3;
+  return 2;
 end;
 
 function lookup_strip() : StripOpt;
@@ -138,39 +151,6 @@ begin
     end;
   end;
   return STRIPS;
-end;
-
-function enter_strip() : StripOpt;
-begin
-  for s : StripId do
-    if strips[s].active & strips[s].entered < ROWS then
-      return s;
-    end;
-  end;
-  return STRIPS;
-end;
-
-function read_strip() : StripOpt;
-begin
-  for s : StripId do
-    if strips[s].active & strips[s].read < strips[s].entered then
-      return s;
-    end;
-  end;
-  return STRIPS;
-end;
-
-function rows_waiting() : 0..STRIPS*ROWS;
-var
-  n : 0..STRIPS*ROWS;
-begin
-  n := 0;
-  for s : StripId do
-    if strips[s].active then
-      n := n + strips[s].looked - strips[s].entered;
-    end;
-  end;
-  return n;
 end;
 
 function hit_way(set : SetIx; t : Tag) : WayOpt;
@@ -224,6 +204,45 @@ begin
     end;
   end;
   return true;
+end;
+
+-- read_valid: the head row has every line it reads
+function head_ready() : boolean;
+begin
+  return row_count > 0 & line_ready(row_queue[0].strip, row_queue[0].row);
+end;
+
+function will_look() : boolean;
+begin
+  return armed & lookup_strip() != STRIPS & row_count < PENDING;
+end;
+
+-- the head row and the fill beat meet in a choice of banks
+function overlap_free() : boolean;
+begin
+  return fill_count > 0 & (head_ready() | (BROKEN = 3 & row_count > 0));
+end;
+
+-- A tile's beats and its reads use the same banks, so a head row that reads
+-- the line of the head beat always shares a bank with it.
+function own_beat() : boolean;
+var
+  s : StripId;
+  r : Row;
+begin
+  if row_count = 0 | fill_count = 0 then
+    return false;
+  end;
+  s := row_queue[0].strip;
+  r := row_queue[0].row;
+  for set : SetIx do
+    if strips[s].tile[r][set] != TAGS & set = fill_queue[0].set then
+      if strips[s].way[r][set] = fill_queue[0].way then
+        return true;
+      end;
+    end;
+  end;
+  return false;
 end;
 
 function pipe_idle() : boolean;
@@ -282,9 +301,9 @@ begin
     undefine strips[s].way;
     undefine strips[s].pinned;
     undefine strips[s].looked;
-    undefine strips[s].entered;
-    undefine strips[s].read;
   end;
+  undefine row_queue;
+  row_count := 0;
 
   armed := false;
   fill_wait := 0;
@@ -296,15 +315,17 @@ end;
 -- ----------------------------------------------------------------------------
 
 -- Inputs of the cycle: a strip shape (SHAPES for none), the ID of an R
--- beat (IDS for none), whether the bank read and the fill write meet in a
--- bank, and whether the next window row reads the same tiles again.
--- Inputs that cannot matter in a state are pinned to one value.
-ruleset shape : 0..SHAPES; beat_id : 0..IDS; conflict : boolean;
+-- beat (IDS for none), whether the head row's banks and the fill beat's
+-- banks overlap, and whether the row looked up now is followed by another
+-- window row of the same tiles. Inputs that cannot matter in a state are
+-- pinned to one value.
+ruleset shape : 0..SHAPES; beat_id : 0..IDS; overlap : boolean;
         again : boolean do
 rule "cycle"
   (shape = SHAPES | !strips[STRIPS-1].active)
-  & (!conflict | (fill_count > 0 & read_strip() != STRIPS))
-  & (!again | read_strip() != STRIPS)
+  & (!overlap | overlap_free())
+  & (overlap | !overlap_free() | !own_beat())
+  & (!again | (REPEAT = 1 & will_look()))
   & (beat_id = IDS | (rready & id_table[beat_id].busy
                       & id_table[beat_id].issued < BEATS))
 ==>
@@ -318,19 +339,27 @@ var
   new_victim : array [SetIx] of WayOpt;
   new_second : array [SetIx] of WayOpt;
   used_now   : array [SetIx] of WayOpt;
-  reader     : StripOpt;
   reading    : boolean;
   writing    : boolean;
+  conflict   : boolean;
+  fill_force : boolean;
   fill_wins  : boolean;
   read_wins  : boolean;
   head       : FillBeat;
   i          : AxiId;
-  next_count : QueueNum;
-  entering   : StripOpt;
+  looking    : boolean;
+  count_then : QueueNum;
+  beat_then  : boolean;
+  ready_then : boolean;
   unpin      : StripOpt;
   accept     : boolean;
   issue_id   : 0..IDS;
 begin
+  count_then := fill_count;
+  beat_then  := capture.valid;
+  ready_then := rready;
+  looking    := will_look();
+
   -- --------------------------------------------------------------------------
   -- Victims for the next lookup, from the table before this cycle's writes
   -- --------------------------------------------------------------------------
@@ -347,22 +376,24 @@ begin
   -- --------------------------------------------------------------------------
   -- Bank arbitration
   -- --------------------------------------------------------------------------
-  reader := read_strip();
-  reading := reader != STRIPS;
+  reading := head_ready();
   writing := fill_count > 0;
 
-  if reading & writing & conflict then
-    if REVISION = 0 then
-      fill_wins := true;
-    elsif BROKEN = 3 then
-      fill_wins := fill_count >= 3;
-    else
-      fill_wins := fill_count >= 3 | losses = 3;
-    end;
+  if BROKEN = 3 then
+    conflict := writing & row_count > 0 & overlap;
   else
-    fill_wins := writing;
+    conflict := writing & reading & overlap;
   end;
-  read_wins := reading & !(fill_wins & conflict);
+  if REVISION = 0 then
+    fill_force := true;
+  else
+    fill_force := fill_count >= 3 | losses = 3;
+  end;
+  fill_wins := writing & (!conflict | fill_force);
+  read_wins := reading & !(conflict & fill_force);
+
+  -- the ECO's assertion in mc_bank_arb
+  assert !writing | fill_wins | read_wins "fill refused with no read granted";
 
   -- progress counters
   if writing & !fill_wins then
@@ -376,10 +407,10 @@ begin
     read_wait := 0;
   end;
 
-  if writing & conflict & reading & !fill_wins then
-    if losses < 3 then losses := losses + 1; end;
-  elsif fill_wins then
+  if fill_wins then
     losses := 0;
+  elsif writing & losses < 3 then
+    losses := losses + 1;
   end;
 
   -- --------------------------------------------------------------------------
@@ -406,23 +437,12 @@ begin
   end;
 
   -- --------------------------------------------------------------------------
-  -- Row enters the address register once its lines are valid
-  -- --------------------------------------------------------------------------
-  entering := enter_strip();
-  if entering != STRIPS then
-    r := strips[entering].entered;
-    if r < strips[entering].looked
-       & line_ready(entering, r)
-       & (reader = STRIPS | (read_wins & !again)) then
-      strips[entering].entered := r + 1;
-    end;
-  end;
-
-  -- --------------------------------------------------------------------------
   -- Lookup with allocation
   -- --------------------------------------------------------------------------
+  -- The row queue's space is taken from the start of the cycle, so a row
+  -- read in this cycle frees its entry for the next lookup only.
   s := lookup_strip();
-  if armed & s != STRIPS & rows_waiting() < PENDING then
+  if looking then
     r := strips[s].looked;
     stall := false;
     for set : SetIx do
@@ -464,17 +484,23 @@ begin
           used_now[set] := w;
         end;
       end;
-      strips[s].looked := r + 1;
+      row_queue[row_count].strip := s;
+      row_queue[row_count].row := r;
+      row_queue[row_count].last := !again & r + 1 = ROWS;
+      row_count := row_count + 1;
+      if !again then
+        strips[s].looked := r + 1;
+      end;
     end;
   end;
 
   -- --------------------------------------------------------------------------
-  -- Bank read of the row in the address register
+  -- Bank read of the head row
   -- --------------------------------------------------------------------------
   unpin := STRIPS;
   if read_wins then
-    s := reader;
-    r := strips[s].read;
+    s := row_queue[0].strip;
+    r := row_queue[0].row;
     for set : SetIx do
       if strips[s].tile[r][set] != TAGS then
         w := strips[s].way[r][set];
@@ -485,12 +511,14 @@ begin
           "read returns data that is not yet written";
       end;
     end;
-    if !again then
-      strips[s].read := r + 1;
-      if r + 1 = ROWS then
-        unpin := s;
-      end;
+    if row_queue[0].last then
+      unpin := s;
     end;
+    for k : 0..PENDING-2 do
+      row_queue[k] := row_queue[k+1];
+    end;
+    undefine row_queue[PENDING-1];
+    row_count := row_count - 1;
   end;
 
   -- --------------------------------------------------------------------------
@@ -570,8 +598,12 @@ begin
     undefine strips[1].way;
     undefine strips[1].pinned;
     undefine strips[1].looked;
-    undefine strips[1].entered;
-    undefine strips[1].read;
+    for k : 0..PENDING-1 do
+      if k < row_count then
+        assert row_queue[k].strip = 1 "row of a finished strip still queued";
+        row_queue[k].strip := 0;
+      end;
+    end;
   end;
 
   -- --------------------------------------------------------------------------
@@ -595,8 +627,6 @@ begin
       end;
     end;
     strips[s].looked := 0;
-    strips[s].entered := 0;
-    strips[s].read := 0;
   end;
 
   -- --------------------------------------------------------------------------
@@ -616,15 +646,9 @@ begin
   end;
 
   -- --------------------------------------------------------------------------
-  -- axi_rready for the next cycle
+  -- axi_rready for the next cycle, from the registers at the start of this one
   -- --------------------------------------------------------------------------
-  -- A queue at the forced-write level is certain to lose a beat next cycle,
-  -- so that beat is not counted.
-  next_count := fill_count + (capture.valid ? 1 : 0);
-  if fill_count >= forced_level() then
-    next_count := next_count - 1;
-  end;
-  rready := next_count < DEPTH;
+  rready := count_then + (beat_then ? 1 : 0) + (ready_then ? 1 : 0) <= 3;
 end;
 end;
 
@@ -652,17 +676,35 @@ invariant "one ID per outstanding fill"
       -> !(id_table[i].set = id_table[j].set & id_table[i].way = id_table[j].way)
   end end;
 
-invariant "fill never waits more than three cycles"
-  fill_wait <= 3;
+-- A read wins only for the head row, and a beat that loses belongs to a
+-- line of the row behind it, which cannot read before that beat is written.
+invariant "fill never waits more than one cycle"
+  fill_wait <= 1;
 
 invariant "read stall bounded by the beats outstanding"
   read_wait <= IDS * BEATS + 2;
 
-invariant "fill queue stays below the forced level"
-  fill_count <= forced_level();
+invariant "loss count stays below the forced level"
+  losses <= 1;
 
-invariant "axi_rready never falls"
-  rready;
+invariant "fill queue stays below the forced level"
+  fill_count <= queue_limit();
+
+invariant "axi_rready never falls in the base revision"
+  REVISION = 1 | rready;
+
+-- A cover that is never hit fails the run. The covers judge only the runs
+-- that must pass, and the ECO covers hold trivially in the base revision.
+-- The fall of axi_rready needs three beats of the second row's lines in
+-- flight when the head row reads, which two beats a line cannot give here.
+cover "fill queue reaches its highest level"
+  BROKEN != 0 | fill_count = queue_limit();
+
+cover "ECO: a fill loses a conflict"
+  BROKEN != 0 | REVISION = 0 | losses = 1;
+
+cover "ECO: axi_rready falls"
+  BROKEN != 0 | REVISION = 0 | BEATS < 3 | !rready;
 
 liveness "every strip gets its lines"
   pipe_idle();
