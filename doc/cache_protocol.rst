@@ -90,9 +90,8 @@ Rules for the RTL
 -----------------
 
 The cache description leaves the following points open. The RTL follows
-each rule as written. The models assume each rule too, except rules 9 and
-13, whose abstraction is described under the model sizes and omissions
-below.
+each rule as written. The models assume each rule too, except rule 9, whose
+abstraction is described under the model sizes and omissions below.
 
 1. The victim choices registered before a lookup are stale by one lookup.
    When the lookup in the previous cycle hit or allocated the first victim
@@ -139,18 +138,27 @@ below.
     the ID table. ``axi_rlast`` is not used for it.
 11. A fill queue entry holds one whole beat (four words) and is written in
     one cycle. The queue shifts toward its head entry, which is a register,
-    and a new beat goes to the first free entry. The fill write conflicts
-    with a window read when any of its four banks is read in that cycle.
+    and a new beat goes to the first free entry. The head row of the row
+    queue drives the read banks (``read_enable``) whether or not its lines
+    are valid. In the base revision the fill write conflicts with a window
+    read when any of its four banks is among those banks. In the ECO
+    revision it conflicts only while the head row also requests its read
+    (``read_valid``).
 12. In the ECO revision the fill write wins a conflict when the fill queue
     (not counting the capture register) holds three or more beats, or when
-    the loss counter is 3. The loss counter counts up on each lost conflict,
-    saturates at 3, and clears on every fill write.
+    the loss counter is 3. The loss counter counts each cycle in which a
+    valid fill beat is refused, which happens only when a read is granted
+    over it. It saturates at 3, clears on every fill write, and is reset by
+    ``rst_n`` alone. Neither forced-write term is reached from the ports
+    (Sumbing-MC specification, section 5.6).
 13. ``axi_rready`` is a register. It is high in the next cycle when the
     beats in the fill queue at the start of this cycle, plus the beat in the
     capture register, plus one when ``axi_rready`` is high in this cycle,
     come to at most three. In the base revision the queue never holds more
     than one beat, so ``axi_rready`` is high in every cycle from the first
-    edge after the core leaves reset.
+    edge after the core leaves reset. In the ECO revision a lost conflict
+    can leave two beats queued with a third in capture, and ``axi_rready``
+    then falls for a cycle.
 14. An error response (``axi_rresp`` other than OKAY) on any beat sets
     ``STATUS`` bit 0 two edges after the beat is captured. The ID table
     keeps an error flag for the burst, each beat carries the flag into the
@@ -192,11 +200,16 @@ order          beats of a line are written in order, each exactly once         b
 order          every event arrives in a state that expects it                  both
 deadlock       from every state, all strips can finish                         both
 deadlock       from every state, every fill can complete                       message
-progress       a fill beat at the queue head waits at most three cycles        pipeline
-progress       a run of lost window reads lasts at most six cycles (the          pipeline
-               model's four fill beats, plus two)
-occupancy      the fill queue never exceeds its forced-write level, and        pipeline
-               ``axi_rready`` never falls
+progress       a fill beat is refused only while a window read is granted      pipeline
+progress       a fill beat at the queue head waits at most one cycle           pipeline
+progress       a run of lost window reads lasts at most two cycles more than   pipeline
+               the beats of the model's two outstanding lines
+occupancy      the fill queue holds at most one beat in the base revision      pipeline
+               and two in the ECO revision, and the loss counter stays at 0
+               or 1
+occupancy      ``axi_rready`` never falls in the base revision                 pipeline
+reached        the fill queue's highest level, and in the ECO revision a       pipeline
+               lost conflict and a fall of ``axi_rready``
 =============  ==============================================================  ==============
 
 Model sizes and omissions
@@ -212,10 +225,10 @@ sets                   1                       2
 ways                   2                       2
 tiles                  3 (2 slots)             3 in set 0, 1 in set 1
 AXI IDs                2                       2
-beats a line           3                       2
+beats a line           3                       2, and 3 in the ECO run
 fill queue             2                       4
 strips in flight       2                       2
-lookups a strip        2                       2
+lookups a strip        2, no repeats           2, each may repeat
 row queue              not modelled            2
 =====================  ======================  ======================
 
@@ -227,15 +240,21 @@ slot 0 is modelled, and slot 1 takes part through the whole-cache
 invalidation.
 
 The pipeline model leaves out error responses, invalidation and AR stalls
-(``axi_arready`` is always high). Bank conflicts are chosen freely in every
-cycle in which a read and a fill write meet, which covers every alignment of
-window and fill beat. A line has two beats, which is enough for a read to
-meet the last beat of a line. Set 1 holds a single tile, so the second
+(``axi_arready`` is always high). Whether the head row's banks and the fill
+beat's banks overlap is chosen freely in every cycle in which both exist and
+the head row can read, which covers every alignment of window and fill beat.
+The variant with the unqualified conflict chooses it while the head row
+waits as well. A head row that reads the line of the head beat always
+overlaps it, because a tile's beats and its reads use the same banks. A
+line has two beats, which is enough for a read to meet the last beat of a
+line. The ECO run has three, so that a lost conflict can leave two beats
+queued with a third in capture. Set 1 holds a single tile, so the second
 lookup of a row allocates once and then adds pins and fill traffic but no
 evictions. Set 0 carries every eviction. A strip has two lookups, and the
-second may move to another tile of set 0. After each bank read the model may
-read the same tiles again in the next cycle, which stands for the further
-window rows of one tile row, so a run of reads can last as long as a strip.
+second may move to another tile of set 0. Any lookup may be made again for
+the same tiles, which stands for the further window rows of one tile row.
+Each such row enters the two-entry row queue and is read in turn, as in the
+RTL, so a run of reads can last as long as a strip.
 The order in which queued lines are issued is free in the message model and
 lowest entry first in the pipeline model.
 
@@ -261,38 +280,42 @@ replay adds an idle cycle before the repeated lookup, in which no tag state
 changes and the victims are chosen from a later state of the table, so it
 only delays the walker.
 
-The pipeline model computes ``axi_rready`` from the queue after the
-cycle's write and push, less one beat when the queue is at the level that
-forces a write, and checks that it never falls. The RTL uses the more
-cautious sum of rule 13. In the base revision the two agree, because the
-model shows that the queue never holds more than one beat, which keeps the
-RTL's sum at three or less. In the ECO revision the queue can hold three
-beats, and the RTL's sum then passes three, so ``axi_rready`` can fall there
-although the model's does not. The ECO's change must either keep rule
-13 and accept that, as the interface document allows in its section 5, or
-adopt the model's level and be checked against it.
+The pipeline model computes ``axi_rready`` by rule 13 from the registers at
+the start of each cycle, as the RTL does. It checks that ``axi_rready``
+never falls in the base revision, and shows that it falls in the ECO
+revision while the fill queue stays within two beats.
 
 Run times
 ---------
 
 ``make -C model/murphi`` generates each verifier with rumur 2025.02.02,
 compiles it with ``-O2 -mcx16``, and runs it on two threads with a limit of
-300 seconds. A run that fails, crashes or reaches the limit fails the make.
-The times below include the deadlock checks, which take most of each run.
+300 seconds. A run that fails, crashes or reaches the limit fails the make,
+and so does a run that must pass in which a ``cover`` of the table of checks
+is never reached. The times below include the deadlock checks, which take
+most of each run. They are from one ``make model`` at commit 8a10346, on a
+machine shared with other jobs, which took 9 min 44 s in all. The states
+of a failing run vary from run to run, because the threads stop at the
+first error that either finds.
 
-====================================  ===========  ======  ====================
-run                                   states       time    result
-====================================  ===========  ======  ====================
-message model                         2,639,832    140 s   pass
-pipeline model, base                  370,471      87 s    pass
-pipeline model, ECO                   557,143      138 s   pass
-message, valid on capture             3,893        1 s     fails, as required
-message, invalidation without wait    13,637       1 s     fails, as required
-pipeline, registered victim only      1,793        1 s     fails, as required
-pipeline ECO, valid on capture        13,962       1 s     fails, as required
-pipeline ECO, no loss counter         39,985       2 s     fails, as required
-pipeline, no AR issued                1,693        1 s     fails, as required
-====================================  ===========  ======  ====================
+=========================================  ===========  ======  ====================
+run                                        states       time    result
+=========================================  ===========  ======  ====================
+message model                              2,639,832    131 s   pass
+pipeline model, base                       609,529      130 s   pass
+pipeline model, ECO                        606,937      142 s   pass
+pipeline model, ECO, three beats a line    508,897      114 s   pass
+message, valid on capture                  3,342        0 s     fails, as required
+message, invalidation without wait         51,349       1 s     fails, as required
+pipeline, registered victim only           228          0 s     fails, as required
+pipeline ECO, valid on capture             11,136       0 s     fails, as required
+pipeline ECO, unqualified conflict         1,415        0 s     fails, as required
+pipeline, no AR issued                     4,087        1 s     fails, as required
+=========================================  ===========  ======  ====================
+
+The ECO run with three beats a line makes no repeated lookups. With them it
+took 236 to 283 s, too near the limit, and the ECO run at two beats covers
+them.
 
 Counterexamples
 ---------------
@@ -308,13 +331,14 @@ last beats wait at a stalled prediction port, four slots that fill every
 way of nine sets and then hit in all of them, back-to-back compound blocks
 whose lines fall in the same sets from six slots, long ``pred_ready``
 holds, and misses from six slots with a fabric that answers 60 to 90
-cycles late. The cases of the ECO revision wait for its RTL. Tiles are written
-(tx, ty), and motion vectors (row, column) in eighths of a sample.
+cycles late. The cases of the ECO revision belong to the ECO revision's
+own bench runs, whose names begin with ``eco_``. Tiles are written (tx, ty),
+and motion vectors (row, column) in eighths of a sample.
 
 Stale victim after a same-set lookup
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With only the same-set tag bypass, the pipeline model fails in its fifth
+With only the same-set tag bypass, the pipeline model fails in its fourth
 cycle with a victim that is pinned. A row misses in a set and allocates its
 first victim choice. The next lookup misses in the same set with another
 tile, and its victim, registered one cycle earlier, is the same way. The new
@@ -346,11 +370,12 @@ Read of a line valid on capture, ECO revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With the line marked valid when its last beat is captured, the ECO revision
-fails in its fifteenth cycle (design review, finding R4). A row enters the
-bank address register behind the capture, its read wins a conflict over the
-queued last beat, and it returns data that is not yet written. The base
-revision passes with the same fault, because there the last beat is always
-written in the cycle before the read. Rule 8 removes the fault in both.
+fails in its tenth cycle (design review, finding R4). The row at the head
+of the row queue takes the line as ready once its last beat enters the fill
+queue, its read wins the conflict with that queued beat, and it returns
+data that is not yet written. The base revision passes with the same fault,
+because there the last beat is always written in the cycle before the read.
+Rule 8 removes the fault in both.
 
 The read that wins is the one that needs the line, and its conflict is with
 the write of the line's own last beat, because a tile's beats and its reads
@@ -388,34 +413,42 @@ Fill queue occupancy
 ~~~~~~~~~~~~~~~~~~~~
 
 No state of the pipeline model has more than one beat in the fill queue in
-the base revision, or more than three in the ECO revision, and the model's
-``axi_rready`` never falls. Both levels are reached. The fill write can lose
-only to a window read, and under either arbitration it wins before the queue
-fills. None of the stalls in this specification holds back the fill write,
-so in the base revision ``axi_rready`` is low only while the core is in
-reset. Every testbench run checks that ``axi_rready`` is high from the third
-``clk`` edge after ``rst_n`` is released. The ECO revision's run with bank
-conflicts in every cycle is not yet written.
+the base revision, or more than two in the ECO revision, and the ECO
+revision's loss counter never passes 1. Both levels are reached. The fill
+write can lose only to a window read, and under either arbitration it wins
+before the queue fills. None of the stalls in this specification holds back
+the fill write, so in the base revision ``axi_rready`` is low only while the
+core is in reset, which every testbench run checks from the third ``clk``
+edge after ``rst_n`` is released. In the ECO revision a lost conflict can
+leave two beats queued with a third in capture, and the model reaches a
+fall of ``axi_rready`` there. That check therefore holds for the base
+revision only.
 
-Fill beat starved by reads, ECO revision without the loss counter
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The loss counter never passes 1 in the model, because a beat never loses
+two conflicts in a row, so its forced write never acts. The counter and the
+level of three beats are a guard that the ports cannot reach (Sumbing-MC
+specification, section 5.6).
 
-With the read winning every conflict until three beats wait, the pipeline
-model fails after eighteen cycles, when a fill beat has waited four cycles.
-Fewer than three beats of a fill are left in the queue after the fabric
-stops, and the window keeps reading rows of a cached tile row on the same
-banks. The beats wait until the window runs out of rows, which in the RTL
-can be a whole strip. The loss counter of rule 12 bounds the wait to three
-cycles.
+Fill refused behind a row that cannot read, ECO revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Testbench case, ECO revision: a single-reference luma 4x64 block at x = 8,
-y = 8 from slot 0 with ``mv0`` = (4, 4), sent twice so that the second copy
-hits in every row, followed by a luma 4x4 block at x = 56, y = 8 from slot 0
-with the same vector. The second copy reads banks 0 to 2 for 71 cycles. The
-last block's tiles (2, 0) and (2, 1) miss, and their fills use banks 0 to 3.
-The fabric returns the sixteen beats in consecutive cycles while the second
-copy is in its first 30 rows. The last block's first predicted sample must
-leave no later than in a run in which its tiles were cached beforehand.
+With the conflict taken from the head row's banks alone, as the base
+revision takes it, the pipeline model fails in its seventh cycle on a beat
+refused with no read granted. Two strips enter, and the first row of the
+first strip misses in both sets and enters the row queue, followed by its
+second row. The first line's AR is issued, and its first beat enters the
+fill queue in the sixth cycle. In the seventh the head row,
+which waits for exactly that line, shares the beat's banks, so the beat is
+refused although the row cannot read. With the assertion taken out, the
+same model reaches three queued beats, two losses and a low
+``axi_rready`` in its eighth cycle with no row read. The row waits for the
+beats, and the beats wait for the row, until the forced write releases
+them. Rule 11 removes the fault.
+
+Testbench case, ECO revision: cold cache, any block whose first row misses,
+with the fabric returning each burst's beats in consecutive cycles. The
+assertion in ``mc_bank_arb`` must not fire, and ``axi_rready`` must stay
+high until the first window row has been read.
 
 Open points
 -----------

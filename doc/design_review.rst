@@ -228,7 +228,98 @@ were already handled by the design, and three needed a change.
        base registers while blocks are held in flight and checks every block
        against the configuration under which it was accepted.
 
-3 Remarks
+3 ECO review
+============
+
+The arbitration change of the ECO revision was reviewed against the base
+revision's RTL, its flat netlist and the cache protocol rules. Table 3
+gives the findings. Runs named as not yet run are part of the ECO
+revision's sign-off and are still open. The bench figures are from
+``make eco-bench`` and ``signoff run signoff/sumbing_mc_eco.toml --only
+lock,design,bench`` at commit b8d8eeb.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The base revision's ``conflict`` is the overlap of the fill beat's
+       banks with ``read_enable``, which ``mc_sched`` keeps set while the
+       head row waits for its lines. Built on it, the ECO refuses a beat
+       behind a read that is never made. On a cold miss the row waits for
+       the beats that wait for the row, the fill queue reaches three beats
+       and ``axi_rready`` falls with no read made.
+     - high
+     - The conflict is ``read_valid`` and the bank overlap. A loss is
+       counted only when a read is granted over a valid beat, and the count
+       clears when a beat is written (section 5.6). An assertion in
+       ``mc_bank_arb`` stops any simulation in which a valid beat is
+       refused while no read is granted.
+     - ``make model``: the ECO pipeline model passes, and its variant with
+       the unqualified conflict must fail on a refused beat with no read.
+       The assertion fired at 703 ns in bench run ``workload`` on a copy of
+       the ECO RTL with the unqualified conflict. The module-level bench
+       ``tb_eco_arb`` under ``eco/tb/`` passes seeds 1 to 3 with
+       ``read_enable`` set over the fill while ``read_valid`` is low.
+   * - E2
+     - With the conflict qualified, a beat loses at most one conflict in a
+       row and the fill queue never holds three beats when driven from the
+       ports. The forced-write terms (three beats queued, three losses) are
+       then unreachable at the top, so no bench run of the block can show a
+       fault in them.
+     - medium
+     - The specification states that both terms are unreachable from the
+       ports and derives it (section 5.6). They stay as a guard and are
+       driven at module level.
+     - ``make model``: the ECO pipeline model holds the loss count at 0 or 1
+       and the queue at two beats. ``tb_eco_arb`` drives ``mc_bank_arb``
+       with ``mc_fill_q`` to writes forced by three beats and by three
+       losses, and passes seeds 1 to 3.
+   * - E3
+     - In the flat base netlist ``fill_grant`` is the fill queue's
+       head-valid flop (``held[0]``), which drives the shift and load
+       enables of about 1,070 flops, the count behind ``axi_rready``, and
+       ``fill_done`` into ``mc_tags`` and ``mc_sched``. A patch that gave
+       only the banks the new grant would drop a refused beat from the
+       queue or mark its line written.
+     - high
+     - ``mc_fill_q`` takes ``fill_grant`` as an input for its shift, load,
+       count and ``fill_done``, so the patched grant reaches every one of
+       them in the RTL. The ECO stage rebuilds all loads of the old
+       ``held[0]`` net from the new grant.
+     - The twelve bench runs of the ECO revision's sign-off pass, with every
+       beat delivered and ``compound16_cycles`` at 184. The timing report
+       of the new grant's paths on the base database, the ECO flow stage
+       and its cell count, and the equivalence check of the ECO revision's
+       sign-off are not yet run.
+   * - E5
+     - The specification's bench check that ``axi_rready`` stays high from
+       the third ``clk`` edge after the release of ``rst_n`` does not hold
+       in the ECO revision. Rule 13 lowers ``axi_rready`` for a cycle when a
+       loss leaves two beats queued with a third in capture.
+     - low
+     - The ECO revision guarantees rule 13 itself at the port, and that
+       every beat is written once and in order with none pushed into a full
+       queue (section 5.6, and interface document, section 9).
+     - ``make model``: the ECO pipeline model with three beats a line
+       reaches a fall of ``axi_rready`` and no overflow. The ECO bench
+       patch under ``eco/tb/`` replaces the check, and the twelve runs pass
+       with it. The base bench without the patch failed only that check, in
+       5 of its 12 runs, on the ECO RTL of commit 02f98f5.
+   * - E6
+     - The two flops of the loss count must join the scan chains without
+       breaking their balance of 673 or 674 flops.
+     - low
+     - One flop joins each of two chains of 673 (section 10).
+     - The ECO flow stage and the scan check of chain lengths and the scan
+       shift simulation on its netlist. Not yet run.
+
+4 Remarks
 =========
 
 Two further points were raised that are not faults.
@@ -240,5 +331,5 @@ arithmetic section (section 4).
 Under the stated arbitration the fill queue cannot fill in either revision.
 In the base revision ``axi_rready`` therefore stays high whenever the core
 is out of reset, which the pipeline model of ``make model`` and every bench
-run check. In the ECO revision ``axi_rready`` follows the rule of the cache
-protocol section (section 6), and no run covers it yet.
+run check. In the ECO revision ``axi_rready`` follows rule 13 of the cache
+protocol section (section 6), as finding E5 gives.

@@ -227,10 +227,8 @@ signal              low, or holding, while                           seen at the
 In the base revision a fill write wins every bank conflict, so the fill
 queue never holds more than one beat and ``axi_rready`` stays high whenever
 the core is out of reset. It is low while ``rst_n`` is asserted and in the
-first cycle after the core leaves reset. In the ECO revision the fill queue
-can hold beats while filter reads win. ``axi_rready`` then falls when the
-beats in the queue, the beat in capture and a beat that may be taken in the
-current cycle add up to more than three.
+first cycle after the core leaves reset. In the ECO revision it can also
+fall for a cycle while the core runs, as section 9 gives.
 
 At most four fills are outstanding (section 6). The scheduler stops looking
 up tiles while its request queue is nearly full, so a long ``axi_arready``
@@ -340,9 +338,9 @@ meet on one address or resource inside the block.
      - seen at the ports as
    * - Fill write and window read on one reference bank, in one cycle
      - Base revision: the fill write goes first and the whole window row
-       waits one cycle. ECO revision: the read goes first unless the fill
-       queue holds three beats or the fill has lost three conflicts running.
-     - latency only, and ``axi_rready`` in the ECO revision (section 5)
+       waits one cycle. ECO revision: the read goes first, as section 9
+       gives.
+     - latency only, and ``axi_rready`` in the ECO revision (section 9)
    * - Last fill beat of a line and a window row that needs the line
      - The line becomes valid at the edge that writes its eighth beat into
        the banks, and the row is read after that edge.
@@ -503,3 +501,56 @@ follows Table 5, unless an access taken before the reset is still running
 in the core, in which case its acknowledge follows the end of that
 access. In ``test_mode`` the synchronisers are bypassed and both
 resets act directly from their pins.
+
+9 ECO revision
+==============
+
+The ECO revision changes only the arbitration between fill writes and
+window reads on the reference banks. Every other rule of this document
+holds for it as written.
+
+A window row is read in one cycle from up to three banks, and a fill beat
+writes four banks of one half. The two conflict only when the row's read is
+requested, that is, when every line of the row is valid, and they share a
+bank. A row that still waits for its lines never holds back a fill beat.
+Table 10 gives the outcome in each cycle for the fill queue's head beat and
+the oldest waiting window row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - case
+     - fill beat
+     - window row
+   * - no shared bank, or the row still waits for its lines
+     - written
+     - read, if its lines are valid
+   * - shared bank, fewer than three beats queued and fewer than three
+       refusals of the head beat running
+     - waits one cycle, one refusal counted
+     - read
+   * - shared bank, three or more beats queued or three refusals running
+     - written
+     - waits one cycle
+
+The refusal count clears whenever a beat is written. ``rst_n`` clears it
+together with the fill queue and every other core register.
+``reg_rst_n`` alone leaves it and the fill queue unchanged.
+
+The last row of Table 10 is never reached from the ports. A beat that
+loses a conflict belongs to the row behind the one that is read, and that
+row cannot be read before the beat is written, so no beat is refused twice
+in a row and the fill queue never holds more than two beats. The
+Sumbing-MC specification derives this in its section 5.6.
+
+``axi_rready`` is a register. It is low in a cycle when, in the cycle
+before, the beats in the fill queue, the beat in the capture register and
+one more beat if ``axi_rready`` was high came to more than three. A
+refused beat can leave two beats queued while the fabric sends beats back
+to back, so ``axi_rready`` falls for a cycle at such times, although the
+queue is never full. The ECO revision therefore guarantees that rule, in
+place of the base revision's ``axi_rready`` high from the third edge after
+the release of ``rst_n``. It also guarantees that every beat taken at the
+port is written into its line exactly once and in order, and that the fill
+queue never receives a beat while its four entries are full.

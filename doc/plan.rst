@@ -39,7 +39,7 @@ explains.
 
 The ports, the descriptor fields, the memory layout, the output order, the
 registers and the outcome wherever requests meet are specified in the
-Sumbing-MC interface document, sections 1 to 8. They are not repeated here.
+Sumbing-MC interface document, sections 1 to 9. They are not repeated here.
 
 2 Interfaces
 ============
@@ -281,8 +281,8 @@ A line becomes valid at the edge that writes its eighth beat into the banks,
 not when that beat is captured. A row waiting for the line is read after
 that edge. In the base revision a fill write wins every bank conflict, and
 the window row that lost waits one cycle. The fill queue then never holds
-more than one beat. In the ECO revision a filter read wins unless the fill
-queue holds three beats or the fill has lost three conflicts running.
+more than one beat. In the ECO revision a filter read wins, as section 5.6
+gives.
 
 5.5 Errors and invalidation
 ---------------------------
@@ -312,6 +312,56 @@ two register stages, so ``desc_ready`` stays low for one cycle after the
 register is written. The idle condition is the one that ``STATUS`` bit 1
 reports, and the interface document, section 4, gives it together with the
 edges at which ``desc_ready`` falls and rises.
+
+5.6 Bank arbitration in the ECO revision
+----------------------------------------
+
+The ECO revision changes ``mc_bank_arb`` alone, by about 60 gates and a
+two-bit loss count. A conflict exists when the head row of the row queue
+requests its read (``read_valid``, every line valid and a window credit
+free) and one of the banks that it reads is among the four banks of the
+fill queue's head beat. On a conflict the read is granted and the beat
+waits, unless the fill queue holds three or more beats or the loss count is
+3, in which case the beat is written and the row waits. The loss count
+counts the cycles in which a valid beat is refused, which happens only
+when a read is granted over it. It saturates at 3 and clears in every cycle
+in which a beat is written. The grant reaches the fill queue's shift, load
+and count and the ``fill_done`` of the tag array and the row queue, so a
+refused beat stays at the head and its line is not marked written.
+
+The scheduler sets ``read_enable`` from the head row's banks whether or not
+the row can read, so the conflict must include ``read_valid``. Taken from
+``read_enable`` alone, it would let a head row that waits for a line refuse
+that line's own beats with no read made. On a cold miss the fill queue
+would then reach three beats and ``axi_rready`` would fall before any row
+was read. An assertion in ``mc_bank_arb`` stops a simulation in which a
+valid beat is refused while no read is granted.
+
+Neither forced-write term is reached from the ports. A line that is queued
+or filling was allocated by a looked-up row, which stays in the two-row
+queue until the line is valid (section 5.4). A read wins only for the head
+row with all its lines valid, so the beat that loses belongs to a line of
+the second row. That row is the head in the next cycle and cannot read
+until the beat is written, so the beat is written then, and the loss count
+never passes 1. The next loss needs a beat of a line allocated by a row
+looked up after the first loss. The miss register, the request queue, the
+six-cycle address stage and the capture register put at least ten cycles
+between that lookup and the beat's entry into the fill queue. Within four
+cycles of a loss the queue is back to one beat, because the fill wins in
+every one of them and ``axi_rready`` leaves a gap in the beats as soon as
+two are queued with a third in capture (rule 13 of section 6). The queue
+therefore holds at most two beats. Both terms stay as a guard, and a
+module-level bench of the arbiter and the fill queue drives them.
+
+``axi_rready`` keeps rule 13, so it falls for a cycle when a loss leaves two
+beats queued while the fabric sends beats back to back. The ECO revision
+guarantees rule 13 at the port, and that every beat taken is written into
+its line exactly once and in order, with no beat pushed into a full queue.
+It does not keep the base revision's ``axi_rready`` high from the third
+``clk`` edge after the release of ``rst_n``.
+
+``rst_n`` clears the loss count with every other core register.
+``reg_rst_n`` alone leaves it unchanged, as it leaves the fill queue.
 
 6 Cache protocol model
 ======================
@@ -568,7 +618,9 @@ placement, and obey the following rules.
 - Chains 0 to 14 hold the ``clk`` flops, cut by position into fifteen
   north-south columns of the core, numbered from west to east. Their
   lengths differ by at most one (673 or 674 at the first stitch, about 670
-  rather than the 600 first estimated).
+  rather than the 600 first estimated). The two flops of the ECO
+  revision's loss count join two chains of 673, one each, so the lengths
+  still differ by at most one.
 - Each chain is ordered in an even number of north-south strips about 3 um
   wide, so that it starts and ends at the south end of its column, near
   the scan pins.
@@ -936,7 +988,10 @@ run               content
 Sign-off runs the testbench at ``LANES`` = 4. ``make bench-lanes`` builds it
 again at ``LANES`` 5 and 6 and runs all twelve cases on each build, and every run
 checks that ``axi_rready`` is high from the third ``clk`` edge after
-``rst_n`` is released.
+``rst_n`` is released. That check holds for the base revision only. On the
+ECO revision the bench checks instead that ``axi_rready`` follows rule 13
+of section 6 and that every beat taken at the port is written once, in
+order, into a queue that is not full (section 5.6).
 
 15.4 Targets
 ------------
