@@ -112,6 +112,13 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
                   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
                   -root_buf BUFx16f_ASAP7_75t_L
 
+# Reordering the scan chains along the built tree, before hold repair, cut
+# the hold buffers on scan paths from 2,389 to 255 on run r10's placed
+# database. All hold buffers of the stage fell only from 5,837 to 4,031,
+# because the others serve SRAM pins and functional paths, so the chains
+# keep their placement order.
+export SCAN_REORDER           = 0
+
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

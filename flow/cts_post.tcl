@@ -162,6 +162,7 @@ report_worst_slack -min
 # =============================================================================
 # Repair
 # =============================================================================
+source [file join [file dirname [info script]] .. scripts scan_reorder.tcl]
 repair_timing_helper
 detailed_placement
 check_placement -verbose
