@@ -33,6 +33,10 @@ foreach corner $::env(CORNERS) {
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Sign-off's uncertainty where the flow SDC keeps margins for earlier stages
+set_clock_uncertainty -hold  8  $sram_clock_pins
+set_clock_uncertainty -setup 25 [concat $fill_queue_clock_pins $line_valid_clock_pins]
 set_propagated_clock [all_clocks]
 report_slacks before
 
