@@ -49,15 +49,17 @@ SYNTH_KEY := $(shell $(KEY) --section Design --section Corners --section Synthes
   --text '$(SYNTH_DONT_USE)' $(RTL) $(FUNC_SDC) $(FLOW_SDC))
 FLOOR_KEY := $(shell $(KEY) --after $(SYNTH_KEY) --section Floorplan \
   --text '$(SYNTH_DONT_USE)' flow/plan.tcl flow/pre_floorplan.tcl flow/pins.tcl \
-  flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl scripts/scan_swap.py scripts/netlist_tree.py)
+  flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_post.tcl scripts/scan_swap.py scripts/netlist_tree.py)
 GP_KEY    := $(shell $(KEY) --after $(FLOOR_KEY) --section Placement --text '$(DONT_USE)' \
   flow/arb_region.tcl flow/connect.tcl scripts/scan_stitch.py)
 DP_KEY    := $(shell $(KEY) --after $(GP_KEY) --text '$(DONT_USE)' flow/detail_place.tcl)
-CTS_KEY   := $(shell $(KEY) --after $(DP_KEY) --section 'Clock tree' flow/cts_pre.tcl flow/cts_post.tcl)
+CTS_KEY   := $(shell $(KEY) --after $(DP_KEY) --section 'Clock tree' flow/cts_pre.tcl flow/cts_post.tcl \
+  scripts/scan_reorder.tcl)
 GRT_KEY   := $(shell $(KEY) --after $(CTS_KEY) --section Routing flow/route_pre.tcl)
 ROUTE_KEY := $(shell $(KEY) --after $(GRT_KEY))
 FIX_KEY   := $(shell $(KEY) --after $(ROUTE_KEY) --section 'Route repair' \
-  flow/route_extract.tcl flow/route_repair.tcl flow/route_swap.tcl scripts/port_registers.tcl)
+  flow/route_extract.tcl flow/route_repair.tcl flow/route_swap.tcl flow/route_eco.tcl \
+  scripts/port_registers.tcl)
 FINAL_KEY := $(shell $(KEY) --after $(FIX_KEY) --section Finishing flow/final_pre.tcl)
 
 # A stamp whose database has gone is void.
@@ -171,6 +173,7 @@ $(STAMPS)/fix.$(FIX_KEY): | $(STAMPS)/route.$(ROUTE_KEY)
 	  $(call orfs_run,flow/route_extract.tcl,5_4_route_extract)
 	$(call orfs_run,flow/route_repair.tcl,5_4_route_repair)
 	$(call orfs_run,flow/route_swap.tcl,5_4_route_swap)
+	$(call orfs_run,flow/route_eco.tcl,5_4_route_eco)
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
@@ -304,3 +307,4 @@ ci:
 	  --out $(SIGNOFF_OUT)/sumbing_mc.early
 	$(MAKE) check-floorplan CHECK_ODB=3_3_place_gp.odb
 include $(ROOT)/eco/eco.mk
+include $(ROOT)/flow/views.mk

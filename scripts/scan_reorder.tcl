@@ -656,7 +656,9 @@ proc scan_reorder::run { block map } {
 # alone. They are repaired for slew and load here, as the placement stage
 # repairs the stitched chains. rsz::repair_net_cmd is the per-net step of
 # repair_design, used so that no other net is touched. It takes the net, a
-# wire length limit and the slew and load margins, all left at zero.
+# wire length limit and the slew and load margins in percent. The margins
+# are wide, since routing read these wires up to 1.6 times their estimate
+# in run r10 and a scan wire has no functional timing to lose.
 proc scan_reorder::repair_wires {} {
   variable head_net
   variable links
@@ -670,7 +672,7 @@ proc scan_reorder::repair_wires {} {
     if { [llength $nets] != 1 } {
       error "scan_reorder: no single net $name for timing"
     }
-    rsz::repair_net_cmd [lindex $nets 0] 0 0 0
+    rsz::repair_net_cmd [lindex $nets 0] 0 $::env(SCAN_SLEW_MARGIN) $::env(SCAN_SLEW_MARGIN)
   }
   puts "scan_reorder: [llength $names] scan wires repaired"
 }
