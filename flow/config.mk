@@ -60,6 +60,7 @@ export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/pdn_post.tcl
 
 # Ideal-wire repair at the floorplan resized 229 of 80,000 cells in 210 s,
 # and it ended 147 ps short on paths that placement changes anyway. The
@@ -80,6 +81,14 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 # =============================================================================
 export PLACE_DENSITY          = 0.60
+
+# Run r10 left five pins over the 320 ps slew limit after routing, at 1.2
+# to 1.6 times their global-route estimates, all of which had been under
+# the limit with no margin. Repair keeps 10% below the slew and load
+# limits, and the scan wires, which carry no functional timing, 40%.
+export SLEW_MARGIN      = 10
+export CAP_MARGIN       = 10
+export SCAN_SLEW_MARGIN = 40
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
@@ -114,10 +123,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
 
 # Reordering the scan chains along the built tree, before hold repair, cut
 # the hold buffers on scan paths from 2,389 to 255 on run r10's placed
-# database. All hold buffers of the stage fell only from 5,837 to 4,031,
-# because the others serve SRAM pins and functional paths, so the chains
-# keep their placement order.
-export SCAN_REORDER           = 0
+# database. All hold buffers of the stage fell from 5,837 to 4,031, since
+# the others serve SRAM pins and functional paths.
+export SCAN_REORDER           = 1
 
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
@@ -143,6 +151,13 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # run r08's routed database (-6.4 ps at SS, -2.0 ps hold at FF, 54 setup
 # and 3 hold endpoints), so a small setup margin serves here.
 export ROUTE_SETUP_MARGIN   = 10
+
+# Slew, load and hold are then repaired with new cells, which the router
+# takes incrementally, on the same extraction. The router gets a few
+# attempts when it finds a pin without access.
+export ROUTE_HOLD_MARGIN    = 5
+export ROUTE_SLEW_MARGIN    = 5
+export ROUTE_ECO_ATTEMPTS   = 4
 
 # Port registers further than this from the mean arrival are reported,
 # with the leaf within the reach given whose arrival is nearest the mean.

@@ -20,9 +20,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
 # Every macro (16.72 um wide) must lie under at least one M9 strap of each
-# net, so VDD and VSS alternate every 5 um. A via stack takes the width of
-# the strap above it on every layer, and the kit allows at most 640 nm on
-# M6 and M7, so no strap that a stack lands on is wider than 0.6 um.
+# net, so VDD and VSS alternate every 5 um.
 add_pdn_stripe -grid core -layer M9 -width 0.6 -spacing 4.4 -pitch 10.0 -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
@@ -30,9 +28,11 @@ add_pdn_connect -grid core -layers {M1 M2}
 # The rails reach M9 by via stacks alone, so M3 to M8 carry no supply strap
 # over the rows. An M8 strap there would run along the rails and cut every
 # rail of the other net beneath it off from M9.
-# Every cut layer of a stack takes the M8 to M9 pitch. The default arrays
-# put V6 cuts 34 nm apart, and the deck wants 45.
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114}
+# Each stack is one cut wide. A stack as wide as the strap blocked 10 to 16
+# signal tracks of M3, M5 and M7 under every strap, and its 0.48 um M5
+# pads broke the deck's width rule. One cut a layer adds about 80 ohm a
+# stack, under 2 mV at the rails' currents.
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 1
 
 # =============================================================================
 # Macro grid

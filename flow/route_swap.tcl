@@ -29,4 +29,4 @@ foreach net [$block getNets] {
   }
 }
 puts "route_swap: $swaps swaps applied"
-write_db $::env(RESULTS_DIR)/5_2_route.odb
+write_db $::env(RESULTS_DIR)/5_2_route_swapped.odb

@@ -1,0 +1,217 @@
+# =============================================================================
+# route_eco.tcl : hold and slew repair with new cells on the routed database
+# =============================================================================
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_2_route_swapped.odb
+
+set block [ord::get_db_block]
+
+proc report_slacks { label } {
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    set setup [expr { 1e12 * [sta::worst_slack_scene $scene max] }]
+    set hold [expr { 1e12 * [sta::worst_slack_scene $scene min] }]
+    puts [format "route_eco: %-8s %-3s worst setup %8.1f ps, worst hold %8.1f ps" $label $corner $setup $hold]
+  }
+  puts [format "route_eco: %-8s setup violations %d, hold violations %d" $label \
+    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+}
+
+# =============================================================================
+# Extracted parasitics and constraints
+# =============================================================================
+# Swaps of threshold voltage keep every pin shape, so the extraction of the
+# routed database still holds.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_drt.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+
+# Sign-off's uncertainty where the flow SDC keeps margins for earlier stages
+set_clock_uncertainty -hold  8  $sram_clock_pins
+set_clock_uncertainty -setup 25 [concat $fill_queue_clock_pins $line_valid_clock_pins]
+report_slacks before
+
+# =============================================================================
+# Snapshot
+# =============================================================================
+set cells [dict create]
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+
+set net_pins [dict create]
+foreach net [$block getNets] {
+  if { ![$net isSpecial] } {
+    dict set net_pins [$net getName] [net_pins $net]
+  }
+}
+
+# =============================================================================
+# Repair
+# =============================================================================
+# Setup was repaired before by swaps that keep every wire. Here only slew,
+# load and hold are repaired, which needs new buffers and delay cells. New
+# and changed nets take global-route estimates.
+set_dont_use $::env(DONT_USE_CELLS)
+global_route -start_incremental
+
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -setup_margin 0 -verbose
+report_slacks repaired
+
+# =============================================================================
+# Legalization of the new cells
+# =============================================================================
+# Every cell that kept its master and place is locked, so that only new and
+# resized cells move. Run r10's first repair padded every unlocked cell,
+# swapped ones too, and so moved cells in the dense tag array, where the
+# router then left 46 shorts. Only new cells get a site of padding on each
+# side here, to leave their routed neighbours' pins an access point.
+set locked {}
+set added {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $cells $name] } {
+    lappend added $inst
+  } elseif { [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName] \
+               && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+if { [llength $added] > 0 } {
+  set_placement_padding -instances $added -left 1 -right 1
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+report_slacks placed
+
+# =============================================================================
+# Wires of the changed nets
+# =============================================================================
+# A net loses its detailed wire when a pin of it was added, removed,
+# resized or moved, so that the detailed router takes it again.
+set changed [dict create]
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if { [dict exists $cells $name] && [dict get $cells $name] eq $now } {
+    continue
+  }
+  if { [dict exists $cells $name] } {
+    incr moved
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      dict set changed [$net getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set name [$net getName]
+  if { ![dict exists $net_pins $name] || [dict get $net_pins $name] ne [net_pins $net] } {
+    dict set changed $name 1
+  }
+}
+
+# Signal nets in the markers that detailed routing left are routed again
+# as well.
+set handle [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+set marked 0
+foreach {- name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+  set net [$block findNet $name]
+  if { $net ne "NULL" && ![$net isSpecial] && ![dict exists $changed $name] } {
+    dict set changed $name 1
+    incr marked
+  }
+}
+close $handle
+puts "route_eco: $marked signal nets in the markers of detailed routing"
+
+set destroyed 0
+foreach name [dict keys $changed] {
+  set wire [[$block findNet $name] getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "route_eco: [llength $added] cells added, $moved changed or moved, [dict size $changed] nets changed, $destroyed wires removed"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco.rpt
+
+# =============================================================================
+# Detailed routing of the changed nets
+# =============================================================================
+# The router can stop with DRT-1231 on a pin that no edit touched. That
+# pin's net then loses its wire as well, and routing starts again.
+set drc_report $::env(REPORTS_DIR)/5_route_eco_drc.rpt
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1
+  } message]
+  set output [utl::teeStringEnd]
+  if { !$failed } {
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+  if { $attempt >= $::env(ROUTE_ECO_ATTEMPTS) || [llength $pins] == 0 } {
+    error "route_eco: detailed routing failed: $message"
+  }
+  foreach {- pin} $pins {
+    regsub -all {\\} $pin {} pin
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr { $split - 1 }]]]
+    if { $inst eq "NULL" } {
+      error "route_eco: no cell for pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr { $split + 1 }] end]] getNet]
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    puts "route_eco: attempt $attempt, no access to $pin, wire of [$net getName] removed"
+  }
+}
+if { ![design_is_routed] } {
+  error "route_eco: design has unrouted nets"
+}
+
+# Markers against those that detailed routing left before
+proc marker_count { path } {
+  if { ![file exists $path] } {
+    error "route_eco: no marker report $path"
+  }
+  set handle [open $path]
+  set count [regexp -all {violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+puts "route_eco: router markers [marker_count $::env(REPORTS_DIR)/5_route_drc.rpt] after routing,\
+  [marker_count $drc_report] after this stage"
+
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
