@@ -1,0 +1,408 @@
+==========================================
+Sumbing-MC integration notes
+==========================================
+
+Sumbing-MC is delivered to the decoder core as one hard block,
+``sumbing_mc``, in ASAP7. It is a flat layout of 236.79 x 178.74 um with 13
+SRAM macros, run from ``clk`` at 1,188 MHz and ``reg_clk`` at 250 MHz. Two
+revisions are delivered. The ECO revision changes only the arbitration
+between fill writes and window reads on the reference banks, and keeps the
+outline, pins, macros, placement, clock tree and M8 and M9 grid of the base
+revision.
+
+Every figure below is of the base revision and names the run that measured
+it. Run r10 is the latest recorded build. It took the frozen RTL to a routed
+GDS at commit 9f02e11, and the whole ``signoff`` command gave SIGNOFF FAIL
+on it. Hold misses by 4.5 ps at FF on two write-data pins of bank 6,
+five pins break the slew limit by up to 48 ps, the grid's via stacks break
+M5.W.3, and two M3 spacing markers remain. The block is therefore not
+signed off, and a later build will replace these figures. The ECO revision
+has not been built, so none of its physical figures exists yet (section 7).
+
+1 Outline and pins
+==================
+
+The abstract was written from run r10's final database by ``make views``,
+with the views flow of commit 01d79e1. Table 1 gives the outline that it describes.
+
+======================  ======================================================
+item                    value
+======================  ======================================================
+die (LEF ``SIZE``)      236.79 x 178.74 um
+core                    232.47 x 174.42 um, 2.16 um from the die edge
+signal layers           M1 to M7
+supply layers           M8 and M9, with M8 only over the macros
+obstructions            M1 to M9 and the four threshold-voltage layers, each
+                        over the whole die
+pins                    620, of which 618 signal pins, ``VDD`` and ``VSS``
+======================  ======================================================
+
+No core wire can cross the block, because every metal layer is obstructed
+over the whole outline. Table 2 gives the signal pins by edge, as the LEF of
+run r10 places them. Positions are pin centres, in um from the die's lower
+left corner.
+
+=====  =====  ===================================================  =====  ======================
+edge   layer  signals                                              pins   position
+=====  =====  ===================================================  =====  ======================
+west   M4     ``desc_*``                                           130    y 71.92 to 177.90
+north  M5     ``axi_ar*``                                          59     x 40.14 to 118.38
+north  M5     ``axi_r*``                                           265    x 17.39 to 235.98
+east   M4     ``pred_*``                                           43     y 27.47 to 76.43
+south  M5     ``clk``                                              1      x 118.38
+south  M5     ``reg_*``                                            85     x 0.78 to 63.85
+south  M5     ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,  35     x 189.61 to 192.88
+              ``scan_out``
+=====  =====  ===================================================  =====  ======================
+
+The ``reg_*`` group includes ``reg_clk`` and ``reg_rst_n``. Signal pins are
+24 nm wide and reach 84 nm into the die, with centres at least 96 nm apart.
+The ``clk`` pin is 384 nm long and is placed at the middle of the south edge,
+between the two pairs of prediction buffer macros, where the clock trunk
+starts. Edges and layers are fixed by the flow. The positions inside each
+edge's region are chosen by the pin placer, so a rebuild of the base
+revision can move them, while the ECO revision keeps them.
+
+The views are timed with the drivers and loads of Table 3, which the
+Sumbing-MC specification, section 14, derives from the neighbours at each
+edge.
+
+=============================================  ====================================
+port                                           driver or load
+=============================================  ====================================
+``clk``, ``reg_clk``                           ``BUFx8_ASAP7_75t_L``
+every other input                              ``BUFx4_ASAP7_75t_L``
+``axi_ar*`` outputs and ``axi_rready``         10 fF
+every other output                             4 fF
+=============================================  ====================================
+
+2 Clocks
+========
+
+``clk`` and ``reg_clk`` are asynchronous to each other and enter on the south
+edge. Each is distributed inside the block by its own H-tree, and the SRAM
+clock pins hang on the ``clk`` tree. The decoder core's shared tree balances
+the block by its insertion delay, which must stay within 350 ps at every flop
+and macro clock pin, with a skew within 80 ps. Table 4 gives the arrivals
+measured by the own checks ``insertion`` and ``skew`` on run r10's final
+SPEF (commit 9f02e11). Arrivals are late rise arrivals from the clock pin,
+with the 5% OCV of the ``func`` SDC and the pin driven by
+``BUFx8_ASAP7_75t_L``.
+
+=======================================  ===============  ===============  ==============  ==============
+item                                     ``clk`` SS       ``clk`` FF       ``reg_clk`` SS  ``reg_clk`` FF
+=======================================  ===============  ===============  ==============  ==============
+sinks                                    10,083 flops,    10,083 flops,    88 flops        88 flops
+                                         13 macro pins    13 macro pins
+earliest arrival                         207.7            129.5            61.7            37.2
+mean arrival                             224.0            141.8            63.4            39.1
+insertion delay (latest arrival)         257.1            172.8            64.9            40.6
+skew                                     49.4             43.3             3.2             3.4
+macro clock pins                         220.5 to 257.1   141.1 to 172.8
+mean flop arrival for the port budgets   207.3            131.7            57.9            35.9
+port registers from that mean            -13.1 to +24.6   -9.6 to +22.6    -1.4 to +1.4    -1.7 to +1.3
+=======================================  ===============  ===============  ==============  ==============
+
+All figures are in ps. SS is 0.63 V and 100 °C, and FF is 0.77 V and 0 °C.
+The latest sinks are SRAM clock pins (``u_bank4`` at 257.1 ps at SS). The
+mean flop arrival is the average of each flop's early and late arrival. Port
+registers must stay within 42 ps of it on ``clk`` and 200 ps on ``reg_clk``.
+
+The port budgets of the specification, section 2, count from the mean clock
+arrival at the block's registers. A neighbour gets its whole budget when its
+own registers are clocked at that mean, that is 207.3 ps (SS) and 131.7 ps
+(FF) after ``clk`` reaches this block's pin. The Liberty models carry the
+insertion delay in their arcs, so a timing run of the core with the models
+sets no latency on the block's clock pins.
+
+3 Resets
+========
+
+Each clock domain has its own active-low reset. A reset is asserted at once
+and released through a two-flop synchroniser in its own domain, so its clock
+must run for the release to take effect. The handshake outputs are gated by
+the reset pins themselves and fall as soon as the reset is asserted. Table 5
+gives the two resets, and the Sumbing-MC interface document, section 8,
+gives their effect on an access under way.
+
+=============  ===========  ====================================  ==================================
+pin            domain       while asserted                        after release
+=============  ===========  ====================================  ==================================
+``rst_n``      ``clk``      ``desc_ready``, ``axi_arvalid``,      ``desc_ready`` and ``axi_rready``
+                            ``axi_rready`` and ``pred_valid``     rise at the third ``clk`` edge
+                            low, blocks in flight ended,
+                            registers and cache reset
+``reg_rst_n``  ``reg_clk``  ``reg_ack`` low, handshake idle,      no request taken for three
+                            register file kept                    ``reg_clk`` cycles
+=============  ===========  ====================================  ==================================
+
+The integrator must keep the following rules.
+
+- Each reset is held low for at least four ``reg_clk`` cycles (16 ns).
+- ``rst_n`` also resets the fabric's side of the AXI4 read port, because
+  ARESETn spans master and interconnect. No burst may be outstanding across
+  a core reset.
+- The register port's requester shares ``reg_rst_n`` and lowers ``reg_req``
+  with it.
+- Writes made before a core reset are undone by it. ``LUMA_SIZE``, ``PITCH``
+  and the slot bases are written after the last release of ``rst_n`` and
+  before the first descriptor.
+- ``clk`` runs at more than four times the frequency of ``reg_clk``, so that
+  the register handshake keeps the timing of the interface document,
+  section 5.1. At 1,188 and 250 MHz the ratio is 4.75.
+
+The interface document sets no order between the two resets. A register
+request raised while ``rst_n`` is asserted is taken once the core has left
+reset. A power-up sequence that keeps these rules asserts both resets with
+both clocks running, releases them, programs the registers and then sends
+descriptors. In
+``test_mode`` the synchronisers are bypassed and both resets act straight
+from their pins. The ``func`` SDC bounds ``rst_n`` at one ``clk`` period and
+``reg_rst_n`` at one ``reg_clk`` period from the pin, with no hold check.
+
+4 Supply and power
+==================
+
+4.1 Supply pins
+---------------
+
+The block's supply pins are its M9 straps. They run vertically over the
+height of the core, and the core's grid lands on them. Below them, the
+standard-cell rails on M1 and M2 reach M9 through via stacks, and the macros
+reach it through M5 and M8 straps of their own. Table 6 gives the straps as
+the flow sets them and run r10's LEF shows them.
+
+=========================  ===================================================
+item                       value
+=========================  ===================================================
+layer                      M9, vertical
+width                      0.6 um
+pitch                      10.0 um for each net
+spacing                    VDD and VSS alternate, centres 5.0 um apart
+                           (4.4 um gap)
+count                      23 VDD, 24 VSS
+first strap                VSS at x 3.86 um, VDD at x 8.86 um
+length                     from y 2.12 to 176.62 um
+=========================  ===================================================
+
+4.2 Static drop
+---------------
+
+The static drop is limited to 3% a rail at SS, 18.9 mV at 0.63 V. The drops
+of the core's grid and of this block add, so the limit is shared between the
+two levels. The block was judged against the whole 3%, with ideal supplies
+at its M9 straps. Table 7 gives what it took in run r10 (``signoff`` check
+``ir``, commit 9f02e11) and what is left for the core level from its supply
+down to those straps.
+
+====  ===============  ========================================  =================
+rail  block, run r10   worst point                               left for the core
+====  ===============  ========================================  =================
+VDD   10.2 mV (1.62%)  ``clkbuf_sram_8`` at (190.62, 83.43) um   8.7 mV (1.38%)
+VSS   7.0 mV (1.12%)   ``u_bank4`` macro at (66.56, 141.74) um   11.9 mV (1.88%)
+====  ===============  ========================================  =================
+
+The block thus uses 54% of the VDD budget and 37% of the VSS budget. Run
+r10's grid had via stacks as wide as the straps. From commit 5500475 each
+stack is one cut wide, which the specification, section 12.2, puts at
+1.1 mV at the rails' current. The drop of that grid has not been measured,
+and the share left for the core is smaller by what it adds.
+
+4.3 Power
+---------
+
+Table 8 gives the power at SS from the ``signoff`` check ``power`` of run
+r10 (commit 9f02e11). Activity comes from the testbench's ``workload`` run
+(16x16 compound luma blocks on cache hits, ``clk`` at 1,188 MHz) without
+cell delays, so glitch power is left out.
+
+=====================================  ========
+part                                   power
+=====================================  ========
+clock network                          13.1 mW
+registers                              13.5 mW
+combinational logic                    7.0 mW
+SRAM macros                            84.5 mW
+total                                  118.0 mW
+=====================================  ========
+
+The total includes 2.8 mW of leakage, and is a current of 187 mA at 0.63 V. The macro
+part is the sum of two estimates. The ``fakeram`` Liberty views give
+43.5 mW, and the sign-off configuration adds 3 mW for each 256x64 macro and
+5 mW for the 256x128 macro, 41.0 mW in all. The IR drop of section 4.2 is
+computed from the same power.
+
+5 Views
+=======
+
+``make views`` writes the hand-off views of a revision from its final
+database into ``build/views/``, in a folder named after the flow variant. The Liberty models are written one corner to a session, because
+with several corners loaded the fast model takes the slow corner's
+clock-to-output. They come from the ``func`` SDC without its
+``set_driving_cell`` lines, because the model would count the input's
+driving cell into every arc and the core adds its own driver. Table 9 gives
+the views.
+
+===========================  ==========================================  =========
+file                         content                                     corner
+===========================  ==========================================  =========
+``sumbing_mc.gds``           final layout                                none
+``sumbing_mc.lef``           abstract of section 1                       none
+``sumbing_mc_SS.lib``        timing model, ``func`` mode                 SS
+``sumbing_mc_FF.lib``        timing model, ``func`` mode                 FF
+``sumbing_mc.v``             netlist without physical-only cells         none
+``sumbing_mc_SS.spef``       parasitics                                  SS
+``sumbing_mc_FF.spef``       parasitics                                  FF
+``sumbing_mc_func.sdc``      ``func`` mode constraints                   both
+``sumbing_mc_shift.sdc``     ``shift`` mode constraints                  both
+``sumbing_mc_views.sdc``     ``func`` without drivers, for the models    both
+===========================  ==========================================  =========
+
+The kit's extraction rules have one corner, so both SPEF files hold the
+same extraction under the two corner names. Each model has 2,068 arcs: 900
+setup, 898 hold, 260 clock-to-output and 10 combinational arcs, the last
+from the reset pins to the handshake outputs that they gate. No arc passes
+through an SRAM, because every port is registered at its edge.
+
+The read-back compares each view with the database and with flat timing of
+the netlist and its SPEF in OpenSTA under the same SDC. Table 10 gives its
+items and their outcome on those views of run r10, where all 27 items
+passed.
+
+=====================================  ==================================  ===========================
+item                                   required                            run r10, worst at SS and FF
+=====================================  ==================================  ===========================
+GDS and netlist                        identical to the database's files   identical
+SPEF                                   one extraction for both corners     one
+LEF pins                               names, directions, layers, shapes   620 pins, 665 shapes
+                                       and edges as in the database
+LEF supply pins                        on M9                               23 VDD and 24 VSS straps
+LEF obstructions                       every occupied layer                13 layers
+setup and hold                         within 0.05 ps of flat timing       0.001 ps
+clock-to-output and combinational      within 0.05 ps of flat timing       0.001 ps
+at the block's own load
+clock-to-output at the SDC's loads     within 15 ps of flat timing         8.3 and 12.0 ps short
+combinational at the SDC's loads       within 15 ps of flat timing         3.4 and 3.5 ps short
+=====================================  ==================================  ===========================
+
+The models add the core's load at the driving cell, so they miss the delay
+of that load through the block's own wire to the pin. The difference is
+largest on the AXI address outputs (``axi_araddr[39]``), whose port wires
+carry 8 to 15 fF and see 10 fF. A core timing run with the models must
+therefore allow up to 8.3 ps at SS and 12.0 ps at FF on the outputs at these
+loads, or time the block flat from its netlist and SPEF.
+
+6 Scan and test modes
+=====================
+
+The block is constrained in two modes, ``func`` with ``scan_en`` and
+``test_mode`` low, and ``shift`` with both high and both clocks at 10 ns
+(100 MHz). No other mode is constrained or signed off. In ``shift`` the
+clocks run without a fixed phase. ``scan_en`` changes only while the tester
+has stopped both clocks, and ``test_mode`` is static.
+
+Every flop is an ASAP7 scan flop on one of 16 chains from ``scan_in[n]`` to
+``scan_out[n]``, except the two flops of each reset synchroniser. No chain
+mixes the two clock domains. Table 11 gives the chains with their lengths
+in run r10, from the scan shift simulation on its final netlist, which
+passed every chain with no mismatch.
+
+=========  ===========  ============  ===============  ===========  ===========
+chains     clock        flops         output inverted  ``func``     ``shift``
+                                                       budget       budget
+=========  ===========  ============  ===============  ===========  ===========
+0          ``clk``      673           yes              337 ps       4,000 ps
+1 to 14    ``clk``      672 each      no               337 ps       4,000 ps
+15         ``reg_clk``  86            no               1,600 ps     4,000 ps
+=========  ===========  ============  ===============  ===========  ===========
+
+Budgets apply each way, from the mean arrival of the chain's clock. Every
+stage inverts, so in a chain of L flops the bit at ``scan_in[n]`` before
+clock edge k appears at ``scan_out[n]`` after edge k + L − 1, inverted when
+L is odd. The chains are stitched by placement, and the stitch writes a
+chain map (chain, position and instance of every flop) beside the placed
+database. The map is not among the views of section 5, and a pattern
+generator must take the map of the build that it tests, since the scan
+reorder of commit 5500475 changes the order in the next build.
+
+7 Revisions
+===========
+
+The two revisions differ in ``mc_bank_arb`` alone, by about 60 gates and a
+two-bit loss count (``loss_count``). Table 12 gives what the integrator
+sees change. The Sumbing-MC specification, section 5.6, and the interface
+document, section 9, give the rules.
+
+========================  ===================================  ===========================================
+item                      base revision                        ECO revision
+========================  ===================================  ===========================================
+bank conflict             the fill write wins and the window   the window read wins, unless three or more
+                          row waits one cycle                  beats are queued or the loss count is 3
+fill queue                at most one beat                     at most two beats
+``axi_rready``            high from the third ``clk`` edge     low in a cycle when, in the cycle before,
+                          after ``rst_n`` is released, while   the queued beats, the captured beat and one
+                          the core is out of reset             more if ``axi_rready`` was high exceeded
+                                                               three, so it can fall for a cycle while
+                                                               the core runs
+loss count                none                                 saturates at 3, cleared in every cycle in
+                                                               which a beat is written and by ``rst_n``,
+                                                               kept by ``reg_rst_n``
+scan flops                10,081 on chains 0 to 14, and 86     two more, one in each of two of chains 0
+                          on chain 15                          to 14, lengths still within one of each
+                                                               other
+sign-off configuration    ``signoff/sumbing_mc.toml``          ``signoff/sumbing_mc_eco.toml``, the same
+                                                               limits and a ``[frozen]`` table
+========================  ===================================  ===========================================
+
+Both revisions write every beat taken at the port into its line exactly
+once and in order. A fabric can rely on ``axi_rready`` staying high with the
+base revision only. In the ECO revision a chain that gains a flop changes
+its length by one, and with it whether its output is inverted.
+
+The ECO revision is placed into the routed database of the base revision.
+Outline, pins, macros, placement, clock tree and the layers from V7 to M9
+are frozen, and every cell that it adds is named ``eco_``. In run r10 the paths from the
+fill queue through ``mc_bank_arb`` into the SRAM enables and addresses had
++65.0 ps of setup slack, above the 60 ps that the change needs.
+
+7.1 Figures of the ECO revision
+-------------------------------
+
+The ECO revision has not been built, so no figure of sections 1 to 6 has
+been measured for it. Table 13 gives what its final run will measure and
+the check that measures it.
+
+=========================================  ============================================
+figure                                     measured by
+=========================================  ============================================
+setup and hold at SS and FF, port skew     ``signoff run signoff/sumbing_mc_eco.toml``
+slack into the SRAM enables and addresses  the same run's timing reports
+frozen outline, pins, tree and grid        the same run's ``frozen`` check
+static drop and power                      the same run's ``ir`` and ``power`` checks
+insertion delay and skew                   own checks ``insertion`` and ``skew``
+chain lengths and shift                    scan shift simulation on its final netlist
+abstract, models and read-back             ``make views`` on its final database
+=========================================  ============================================
+
+8 Estimates
+===========
+
+The SRAMs are ``fakeram`` macros whose Liberty view is typical only, with
+218 ps clock-to-output and 50 ps setup and hold. Sign-off derates their arcs
+by 10%, and the figures that rest on them are estimates. Table 14 gives
+those figures.
+
+============================================  ====================================================
+figure                                        rests on
+============================================  ====================================================
+setup and hold slack through an SRAM,         the typical view, derated by 10%
+with the 4.5 ps hold miss at FF on bank 6
+arrivals at the 13 macro clock pins           the clock pin capacitance of the typical view
+(Table 4)
+SRAM macro power, 84.5 mW                     the typical view's 43.5 mW and the configured
+                                              3 mW and 5 mW a macro
+total power, 118.0 mW                         the macro power above
+static drop on both rails (Table 7)           the total power above
+============================================  ====================================================
+
+The outline, the pins and the scan chains rest on neither.
