@@ -306,5 +306,8 @@ ci:
 	signoff run signoff/sumbing_mc.toml -j $(NUM_CORES) --early $(RESULTS)/3_3_place_gp.odb \
 	  --out $(SIGNOFF_OUT)/sumbing_mc.early
 	$(MAKE) check-floorplan CHECK_ODB=3_3_place_gp.odb
+	$(MAKE) eco-bench
+	signoff run signoff/sumbing_mc_eco.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage \
+	  --out $(SIGNOFF_OUT)/sumbing_mc_eco
 include $(ROOT)/eco/eco.mk
 include $(ROOT)/flow/views.mk

@@ -297,6 +297,21 @@ lock,design,bench`` at commit b8d8eeb.
        of the new grant's paths on the base database, the ECO flow stage
        and its cell count, and the equivalence check of the ECO revision's
        sign-off are not yet run.
+   * - E4
+     - The ECO needs new wire for its cells, their clock and scan
+       connections and the reconnected loads of E3. The only incremental
+       route tried on the base database, run r10's first repair form, stopped
+       twice on DRT-1231 at a scan enable pin that no edit touched and ended
+       with 105 markers, 46 of them shorts in the tag array.
+     - high
+     - The repair stage after routing of the base revision adds and resizes
+       cells and routes them incrementally. Only new cells are padded and
+       free to move in legalization, every net whose pins changed loses its
+       wire, and a pin named by DRT-1231 has its net's wire removed before
+       the router runs again (``flow/route_eco.tcl``).
+     - The repair stage on run r10's routed database with real hold delay
+       cells, and then in the base revision's clean run, with no router
+       marker added. The ECO flow stage routes by the same method.
    * - E5
      - The specification's bench check that ``axi_rready`` stays high from
        the third ``clk`` edge after the release of ``rst_n`` does not hold
