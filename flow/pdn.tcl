@@ -19,9 +19,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# Every macro (16.72 um wide) must lie under at least one M9 strap of each
-# net, so VDD and VSS alternate every 5 um.
-add_pdn_stripe -grid core -layer M9 -width 0.6 -spacing 4.4 -pitch 10.0 -offset 2.0
+# VDD and VSS straps alternate every 2.5 um, so that every macro (16.72 um
+# wide) lies under straps of each net and each rail meets a stack of its
+# net every 5 um. One-cut stacks at a 10 um pitch raised the flow's mean
+# drop on run r11's placement from 3.9 to 9.0 mV; at 5 um it read 3.6 mV.
+add_pdn_stripe -grid core -layer M9 -width 0.6 -spacing 1.9 -pitch 5.0 -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 
@@ -31,7 +33,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 # Each stack is one cut wide. A stack as wide as the strap blocked 10 to 16
 # signal tracks of M3, M5 and M7 under every strap, and its 0.48 um M5
 # pads broke the deck's width rule. One cut a layer adds about 80 ohm a
-# stack, under 2 mV at the rails' currents.
+# stack, which the closer strap pitch above makes up for.
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 1
 
 # =============================================================================

@@ -94,8 +94,12 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-if { [llength $added] > 0 } {
-  set_placement_padding -instances $added -left 1 -right 1
+set padded {}
+foreach inst $added {
+  lappend padded [get_cells [string map {[ \\[ ] \\]} [$inst getName]]]
+}
+if { [llength $padded] > 0 } {
+  set_placement_padding -instances $padded -left 1 -right 1
 }
 detailed_placement
 foreach inst $locked {
