@@ -187,9 +187,12 @@ for {set attempt 1} {1} {incr attempt} {
     error "route_eco: detailed routing failed: $message"
   }
   foreach {- pin} $pins {
-    regsub -all {\\} $pin {} pin
     set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr { $split - 1 }]]]
+    set name [string range $pin 0 [expr { $split - 1 }]]
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" } {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
     if { $inst eq "NULL" } {
       error "route_eco: no cell for pin $pin"
     }
