@@ -83,8 +83,13 @@ run_check "utilization aspect" openroad_py check_floorplan.py "$database" --only
 # =============================================================================
 run_check gr_overflow python3 "$root/scripts/check_global_route.py" "$logs/5_1_grt.log"
 
+# The repair stage routes again and writes the markers that remain.
+markers=$reports/5_route_drc.rpt
+if [[ -f $reports/5_route_eco_drc.rpt ]]; then
+  markers=$reports/5_route_eco_drc.rpt
+fi
 run_check macro_pin_access openroad_py check_macro_access.py "$(latest 5_route.odb 6_final.odb)" \
-  --drc "$reports/5_route_drc.rpt" --log "$logs/5_2_route.log"
+  --drc "$markers" --log "$logs/5_2_route.log"
 
 run_check clock_layers openroad_py check_clock_layers.py "$(latest 6_final.odb 5_route.odb)"
 
