@@ -788,8 +788,13 @@ most 60 ps. Registers on port paths stay within 5% of the period of the mean
 arrival (42 ps for ``clk``). The tree builder does not know which registers
 those are, so the repair stage after detailed routing reports each port
 register that arrives more than 34 ps from the mean, with a leaf within
-40 um whose arrival is nearer the mean. The SRAMs' 50 ps hold at FF is met by delay cells on the SRAM
-input nets where the tree alone does not meet it.
+40 um whose arrival is nearer the mean. The SRAMs' 50 ps hold at FF is met
+by delay cells on the SRAM input nets where the tree alone does not meet
+it. Until routing, the flow gives the SRAM clock pins 33 ps of hold
+uncertainty against sign-off's 8 ps, because run r10's global-route
+estimates read those nets 20 ps better than extraction. The repair stage
+after routing adds what is still missing on extracted parasitics and
+routes the new cells incrementally.
 
 12.2 Power grid
 ---------------
@@ -798,9 +803,12 @@ Standard-cell rails run on M1 and M2. The M9 straps (vertical) reach the
 rails through via stacks where they cross a rail. M5 straps inside each
 macro's outline pick up its M4 supply pins and reach M9 through M8 straps
 (horizontal) over the macro. No other supply strap uses M3 to M8, and
-signals stay on M1 to M7. A via stack takes the width of the strap it lands
-on at every layer, and the kit allows at most 640 nm on M6 and M7, so the
-M8 and M9 straps are 0.6 um wide. The M9 straps are the block's supply pins, so the limit
+signals stay on M1 to M7. Each via stack from a rail to an M9 strap is one
+cut wide, so that it takes one track of M3, M5 and M7, and its M8 pad is
+widened to 60 nm, the least that the kit's deck allows for a short M8
+shape. A stack as wide as the strap (run r10) blocked 10 to 16 tracks of
+those layers under every strap and left M5 pads of 0.48 um, an even
+multiple of the minimum width, which the deck forbids. The M9 straps are the block's supply pins, so the limit
 below covers the drop from those pins down, and the integrator's grid above
 them takes its own share. Table 11 gives the grid.
 
@@ -808,7 +816,7 @@ them takes its own share. Table 11 gives the grid.
 item                       width     pitch     note
 =========================  ========  ========  ======================================
 M1 and M2 rails            0.018 um  0.54 um   each net, on every row boundary
-M9 straps                  0.6 um    10.0 um   VDD and VSS 4.4 um apart, supply pins
+M9 straps                  0.6 um    5.0 um    VDD and VSS 1.9 um apart, supply pins
 M8 macro straps            0.6 um    10.0 um   over the macros only
 M5 macro straps            0.12 um   2.7 um    six of each net over every macro
 =========================  ========  ========  ======================================
@@ -831,11 +839,15 @@ The rail term is derived from the platform's layer resistances (M1 70 Ω/um
 and M2 46 Ω/um at 18 nm width, 28 Ω/um together, and about 81 Ω for a
 single-cut stack from M2 to M9). The logic current over the 23,900 um² outside
 the macros is 2.7 uA/um², so a VDD rail serving 0.54 um of height carries
-1.4 uA/um. Fed from both ends every 10 um, it drops 1.4 uA/um x 28 Ω/um x
-(10 um)² / 8 = 0.5 mV at its middle, and each stack carries 14 uA and drops
-1.1 mV. The rails and stacks take 1.6 mV of the 18.9 mV, and the rest is
-left to the M9 straps and the macro pickups. Run r08, with M9 straps of
-0.8 um and M8 straps of 1.6 um, read 12.7 mV (2.02%) on VDD at SS.
+1.4 uA/um. Fed from both ends every 5 um, it drops 1.4 uA/um x 28 Ω/um x
+(5 um)² / 8 = 0.12 mV at its middle, and each stack carries 7 uA and drops
+0.6 mV. The rails and stacks take 0.7 mV of the 18.9 mV, and the rest is
+left to the M9 straps and the macro pickups. Run r10, with strap-wide
+stacks every 10 um, read 10.2 mV (1.62%) on VDD at SS. On the placed
+database of run r11's first attempt (commit 5500475, stopped after
+placement), the flow's own drop analysis read a mean of 3.9 mV with that
+grid, 9.0 mV with one-cut stacks every 10 um, and 3.6 mV with the grid
+above.
 
 13 Path budgets
 ===============
