@@ -170,18 +170,20 @@ The block's supply pins are its M9 straps. They run vertically over the
 height of the core, and the core's grid lands on them. Below them, the
 standard-cell rails on M1 and M2 reach M9 through via stacks, and the macros
 reach it through M5 and M8 straps of their own. Table 6 gives the straps as
-the flow sets them and run r10's LEF shows them.
+the flow sets them from commit fa24c01 on, read from run r11's floorplan
+database. Run r10's straps were 10.0 um apart for each net (23 VDD and
+24 VSS), and its LEF and the drop figures below are of that grid.
 
 =========================  ===================================================
 item                       value
 =========================  ===================================================
 layer                      M9, vertical
 width                      0.6 um
-pitch                      10.0 um for each net
-spacing                    VDD and VSS alternate, centres 5.0 um apart
-                           (4.4 um gap)
-count                      23 VDD, 24 VSS
-first strap                VSS at x 3.86 um, VDD at x 8.86 um
+pitch                      5.0 um for each net
+spacing                    VDD and VSS alternate, centres 2.5 um apart
+                           (1.9 um gap)
+count                      46 VDD, 47 VSS
+first strap                VSS at x 3.86 um, VDD at x 6.36 um
 length                     from y 2.12 to 176.62 um
 =========================  ===================================================
 
