@@ -25,6 +25,64 @@ eco-src:
 	  --out build/eco/src/design.json
 
 # =============================================================================
+# ECO stage on the routed base database
+# =============================================================================
+# The ECO netlist is synthesized with the base flow's settings and compared
+# with the base netlist. The patch goes into the base revision's routed
+# database, is routed incrementally, filled and streamed to GDS as the eco
+# variant. The base revision is never rebuilt here.
+ECO_RESULTS   := $(FLOW_WORK)/results/asap7/sumbing_mc/eco
+ECO_REPORTS   := $(FLOW_WORK)/reports/asap7/sumbing_mc/eco
+ECO_LOGS      := $(FLOW_WORK)/logs/asap7/sumbing_mc/eco
+BASE_RESULTS  := $(FLOW_WORK)/results/asap7/sumbing_mc/base
+ECO_BASE_NEED := 1_2_yosys.v 5_1_grt.sdc 5_route.odb 6_final.odb scan_chains.txt
+ECO_SCOPE     := u_cache/u_bank_arb
+ECO_CORES     ?= 4
+ECO_LIMIT     ?= 300
+
+ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco \
+  NUM_CORES=$(ECO_CORES) SDC_FILE=$(FLOW_SDC)
+eco_run = $(ECO_ORFS) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(ROOT)/$(1) RUN_LOG_NAME_STEM=$(2)
+
+.PHONY: eco eco-synth eco-route eco-final eco-check
+
+eco: eco-src
+	for file in $(ECO_BASE_NEED); do \
+	  test -s $(BASE_RESULTS)/$$file || { echo "eco: no base result $(BASE_RESULTS)/$$file, run the base flow to make final first"; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory eco-synth eco-route eco-final eco-check
+
+# Synthesis as make synth runs it, on the patched copy
+eco-synth:
+	mkdir -p $(ECO_REPORTS)
+	$(ECO_ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' \
+	  VERILOG_FILES="$$(ls $(ECO_SRC)/rtl/*.sv | sort | tr '\n' ' ')" \
+	  do-yosys-canonicalize do-yosys do-1_synth
+	$(PYTHON) scripts/unit_cells.py $(ECO_RESULTS)/1_2_yosys.v sumbing_mc | tee $(ECO_REPORTS)/unit_cells.txt
+
+eco-route:
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	$(PYTHON) eco/flow/netlist_diff.py $(BASE_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v \
+	  --scope $(ECO_SCOPE) --work $(ROOT)/build/eco/diff --out $(ECO_RESULTS)/eco_patch.txt 2>&1 | tee $(ECO_LOGS)/5_2_eco_diff.log
+	ECO_BASE_ODB=$(BASE_RESULTS)/5_route.odb ECO_PATCH=$(ECO_RESULTS)/eco_patch.txt \
+	  ECO_BASE_SCAN_MAP=$(BASE_RESULTS)/scan_chains.txt \
+	  $(call eco_run,eco/flow/eco_route.tcl,5_2_eco_route)
+	$(PYTHON) eco/flow/eco_compare.py $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/5_2_route.v \
+	  --patch $(ECO_RESULTS)/eco_patch.txt --work $(ROOT)/build/eco/compare 2>&1 | tee $(ECO_REPORTS)/eco_compare.txt
+	cp $(BASE_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
+
+eco-final:
+	$(ECO_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ECO_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ECO_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-gds
+	$(call eco_run,eco/flow/eco_timing.tcl,6_eco_timing)
+
+eco-check:
+	$(OPENROAD_PY) scripts/check_eco_cells.py $(BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb \
+	  --limit $(ECO_LIMIT) --list $(ECO_REPORTS)/eco_cells.txt 2>&1 | tee $(ECO_REPORTS)/check_eco_cells.txt
+
+# =============================================================================
 # ECO benches
 # =============================================================================
 include $(ROOT)/eco/tb.mk
