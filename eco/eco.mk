@@ -81,6 +81,7 @@ eco-final:
 eco-check:
 	$(OPENROAD_PY) scripts/check_eco_cells.py $(BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb \
 	  --limit $(ECO_LIMIT) --list $(ECO_REPORTS)/eco_cells.txt 2>&1 | tee $(ECO_REPORTS)/check_eco_cells.txt
+	$(MAKE) --no-print-directory scan-sim FLOW_VARIANT=eco
 
 # =============================================================================
 # ECO benches

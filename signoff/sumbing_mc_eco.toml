@@ -21,15 +21,18 @@ gds   = "build/flow/results/asap7/sumbing_mc/eco/6_final.gds"
 # ============================================================================
 # The ECO is placed into the routed base database. Macros, the grid on M8
 # and M9, the clock tree and every placed cell stay as they were. The ECO
-# stage names each cell it adds, and each flop it joins to the clock tree,
-# with the prefix eco_, and the list below takes the exact names once that
-# stage has run. Cells that it removes from the old arbiter go there too.
+# stage rebuilds mc_bank_arb, names each cell it adds, and each flop it
+# joins to the clock tree, with the prefix eco_, and removes the old
+# arbiter's cells. Buffers outside the arbiter that the patch leaves
+# without loads are removed as well, and their names differ from run to
+# run, so they are added below from the removed lines of the stage's
+# eco_cells.txt once it has run on the signed-off base.
 [frozen]
 start  = "build/flow/results/asap7/sumbing_mc/base/6_final.odb"
 keep   = ["placement", "clock_tree", "pins", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["eco_*"]
-reason = "the loss counter and the new grant logic of mc_bank_arb are the only cells that the ECO adds, and it removes only the base revision's grant gates"
+except = ["eco_*", "u_cache/u_bank_arb/*"]
+reason = "the ECO replaces mc_bank_arb by the eco_ cells of the loss counter and the new grant logic, and removes the old arbiter's cells and the buffers left without loads"
 
 # ============================================================================
 # Modes

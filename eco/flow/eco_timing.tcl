@@ -29,22 +29,31 @@ proc flop_inputs { pattern } {
   return [get_pins -quiet -filter "name == D" -of_objects [get_cells -quiet -filter "ref_name =~ SDF*" $pattern]]
 }
 
-# axi_rready leaves a register, traced back through the port's buffers
-set rready_flop ""
-set net [[$block findBTerm axi_rready] getNet]
-for { set depth 0 } { $depth < 16 && $rready_flop eq "" } { incr depth } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
+# axi_rready leaves a register behind its reset gate and buffers
+set rready_flops {}
+set nets [list [[$block findBTerm axi_rready] getNet]]
+for { set depth 0 } { $depth < 4 && [llength $rready_flops] == 0 } { incr depth } {
+  set inputs {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        continue
+      }
       set inst [$iterm getInst]
       if { [string match "SDF*" [[$inst getMaster] getName]] } {
-        set rready_flop [$inst getName]
-      } else {
-        set net [[$inst findITerm A] getNet]
+        lappend rready_flops [$inst getName]
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if { [$input isInputSignal] && [$input getNet] ne "NULL" } {
+          lappend inputs [$input getNet]
+        }
       }
     }
   }
+  set nets $inputs
 }
-if { $rready_flop eq "" } {
+if { [llength $rready_flops] == 0 } {
   error "eco_timing: no register found behind axi_rready"
 }
 
@@ -56,7 +65,7 @@ foreach pattern {ce_in we_in addr_in*} {
 set groups [list \
   "fill queue"   [flop_inputs u_cache/u_fill_q/*] \
   "fill count"   [flop_inputs u_cache/u_fill_q/fill_count*] \
-  "axi_rready"   [flop_inputs $rready_flop] \
+  "axi_rready"   [flop_inputs $rready_flops] \
   "mc_tags"      [flop_inputs u_cache/u_tags/*] \
   "mc_sched"     [flop_inputs u_cache/u_sched/*] \
   "loss count"   [flop_inputs eco_*] \
