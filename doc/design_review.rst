@@ -293,9 +293,13 @@ lock,design,bench`` at commit b8d8eeb.
        them in the RTL. The ECO stage rebuilds all loads of the old
        ``held[0]`` net from the new grant.
      - The twelve bench runs of the ECO revision's sign-off pass, with every
-       beat delivered and ``compound16_cycles`` at 184. The timing report
-       of the new grant's paths on the base database, the ECO flow stage
-       and its cell count, and the equivalence check of the ECO revision's
+       beat delivered and ``compound16_cycles`` at 184. On run r10's
+       routed database the new grant's paths were estimated at about
+       190 ps longer than the base revision's (run r11's record, section
+       4), and ``make eco`` placed the patch there with 127 cells added and
+       none resized or moved; its timing report on placement estimates
+       reads -70.7 ps at the fill queue and -62.2 ps in ``mc_sched``. The
+       routed ECO database and the equivalence check of the ECO revision's
        sign-off are not yet run.
    * - E4
      - The ECO needs new wire for its cells, their clock and scan
@@ -331,8 +335,10 @@ lock,design,bench`` at commit b8d8eeb.
        breaking their balance of 673 or 674 flops.
      - low
      - One flop joins each of two chains of 673 (section 10).
-     - The ECO flow stage and the scan check of chain lengths and the scan
-       shift simulation on its netlist. Not yet run.
+     - ``make eco`` on run r10's database put the two flops into chains 8
+       and 9, which went from 672 to 673 flops, and the scan shift
+       simulation passed on its placed netlist. The routed ECO database is
+       not yet built.
 
 4 Remarks
 =========
