@@ -33,8 +33,9 @@ r09   r09-fixes-to-global-        4c4dc50     global     +20.3        n/a     +1
       route.rst                                 route
 r10   r10-clock-layers-and-       4c4dc50     GDS,       +11.2        0       -4.5      0      6,097     11,698
       route-repair.rst                        sign-off
-r11   r11-grid-margins-scan-      236f893     global     +13.1        n/a     +15.0     0      n/a       11,700
-      order.rst                               route
+r11   r11-grid-margins-scan-      236f893     detailed   +10.4        0       +9.0      0      0 router  11,700
+      order.rst                               route                                            markers   at global
+                                                                                                         route
 ====  ==========================  ==========  =========  ===========  ======  ========  =====  ========  ==========
 
 For runs r08 and r10 the figures are the ``signoff`` command's, with

@@ -10,8 +10,9 @@ before routing, 10% slew and load margins in repair (40% on scan wires),
 the scan chains reordered along the built tree, setup room at the ends of
 the ECO's new grant, and a repair stage after routing that adds cells and
 routes them incrementally. This record covers the stages up to global
-routing. Detailed routing, the repair after routing, GDS and sign-off were
-still running when it was written and are recorded separately. Before its
+routing, detailed routing and the start of the repair after routing. The
+rest of the repair, GDS and sign-off were still running when it was
+written and are recorded separately. Before its
 repair stage the run's copy of ``flow/route_eco.tcl`` was replaced by that
 of commit dec98e6, which routes the scan enable nets again (section 5).
 
@@ -46,7 +47,21 @@ clock tree and repair      15 min      chains reordered, 5,840 hold buffers,
 global route and repair    22 min      no overflow, +13.1 / +15.0 ps, 40 hold
                                        buffers, 1,069 cells resized (1,014 of them
                                        by threshold voltage)
+detailed route, 8 threads  1 h 21 min  0 markers after five passes (23,268, 3,343,
+                                       2,303, 53, 0), 15.1 GB peak
+own extraction             5 min       +10.4 ps setup and +23.9 ps hold at SS,
+                                       +9.0 ps hold at FF, 0 violations; +124.8 ps
+                                       through ``mc_bank_arb``
+setup swaps                5 min       none needed
+hold and slew repair       running     2 slew violations on the 5% margin, 1 buffer,
+                                       no hold violation; 302 scan enable nets and
+                                       2 changed nets to route again
 =========================  ==========  ==============================================
+
+Run r10's detailed routing took 1 h 56 min and left 2 markers, and its
+extraction read -3.5 ps of setup at SS and -4.5 ps of hold at FF before
+its repair. Here the SRAM hold margin before routing left +9.0 ps at FF,
+and the one-cut stacks left the router no marker.
 
 2 Power grid
 ============
