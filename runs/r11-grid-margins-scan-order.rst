@@ -9,12 +9,11 @@ straps every 2.5 um, 25 ps more hold uncertainty at the SRAM clock pins
 before routing, 10% slew and load margins in repair (40% on scan wires),
 the scan chains reordered along the built tree, setup room at the ends of
 the ECO's new grant, and a repair stage after routing that adds cells and
-routes them incrementally. This record covers the stages up to global
-routing, detailed routing and the start of the repair after routing. The
-rest of the repair, GDS and sign-off were still running when it was
-written and are recorded separately. Before its
-repair stage the run's copy of ``flow/route_eco.tcl`` was replaced by that
-of commit dec98e6, which routes the scan enable nets again (section 5).
+routes them incrementally. Before its repair stage the run's copy of
+``flow/route_eco.tcl`` was replaced by that of commit dec98e6, which
+routes the scan enable nets again (section 6). Every other input of every
+stage equals that of the commit of this record. The whole ``signoff``
+command ran at the end (section 5).
 
 .. image:: r11-placement.jpg
    :width: 480
@@ -167,16 +166,48 @@ uncertainty and the line valid flags 65 ps until routing, and the repair
 after routing returns them to sign-off's 25 ps. At the tree stage 1,617
 endpoints started below those margins, and repair met them at +19.9 ps.
 
-5 What was not run
+5 Sign-off
+==========
+
+The repair after routing ended with no router marker (0 before it, 0
+after), one slew buffer added and all 302 scan enable nets routed again
+without a DRT-1231 stop, in about 50 minutes. Fill, the final report and
+GDS followed, and the whole ``signoff`` command then gave SIGNOFF FAIL
+with 24 checks passed. Three of its four failures are pending rows that
+no longer fail (hold at FF, M5.W.3, M3 spacing), and the rows were taken
+out. The one real miss is slew at FF. Table 6 gives the figures against
+run r10's.
+
+==========================  ==================  ==================
+figure                      r10                 r11
+==========================  ==================  ==================
+setup at SS                 +11.2 ps            +10.4 ps
+hold at SS, at FF           +24.5, -4.5 ps      +23.9, +9.0 ps
+DRC markers judged          6,097 (M5.W.3)      0
+router markers              2                   0
+slew                        0.368 ns at SS,     0.3322 ns at FF,
+                            5 pins              31 pins
+static drop, worst rail     1.62% (VDD)         1.14% (VSS 7.2 mV)
+port skew                   24.6 ps             28.7 ps
+clock skew, latency         40.0, 257 ps        46.4, 208 ps
+power                       118.0 mW            118.1 mW
+==========================  ==================  ==================
+
+Setup at SS equals the flow's own extraction (+10.4 ps), and hold at FF
+too (+9.0 ps). The slew misses lie on ``mc_desc_in`` gates at the fast
+corner, at up to 0.3322 ns against 0.32 ns, in both modes; the flow's
+repairs did not see them, and the cause is not yet read.
+
+6 What was not run
 ==================
 
-Detailed routing, the repair after routing, GDS, the whole ``signoff``
-command and the own checks of this run were not finished when this record
-was written. The new repair stage was tried on run r10's routed database:
-it added 16 cells (10 hold delay cells, 6 slew buffers) and brought hold at
-FF from -4.5 to +5.0 ps on extracted parasitics. Its incremental detailed
-routing stopped with DRT-1231 on the scan enable pin of an untouched flop
-in the first attempt and on another in the second, each time after about
-a quarter of an hour, and the third attempt was stopped to leave memory to
-this run's detailed routing. No trial reached the end of routing, so
-routing all scan enable nets again was added without a trial (commit dec98e6).
+The own checks after sign-off (``make own-checks``, the scan shift
+simulation and the four-state check) were still running when this record
+was written. Among the own checks, overflow, macro pin access (0 markers
+at 1,935 macro pins) and clock layers (91.0% of 7,983 um on M6 and M7)
+had passed. On run r10's routed database the new repair stage added 16
+cells (10 hold delay cells, 6 slew buffers) and brought hold at FF from
+-4.5 to +5.0 ps on extracted parasitics, but its routing stopped twice
+with DRT-1231 on scan enable pins of untouched flops, which led to
+routing all scan enable nets again (commit dec98e6); that form is the one
+this run used.
