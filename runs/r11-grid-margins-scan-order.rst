@@ -195,8 +195,11 @@ power                       118.0 mW            118.1 mW
 
 Setup at SS equals the flow's own extraction (+10.4 ps), and hold at FF
 too (+9.0 ps). The slew misses lie on ``mc_desc_in`` gates at the fast
-corner, at up to 0.3322 ns against 0.32 ns, in both modes; the flow's
-repairs did not see them, and the cause is not yet read.
+corner, at up to 0.3322 ns against 0.32 ns, in both modes. They are AO21
+and NOR2 inputs on wide fan-out nets (``u_desc_in/net8565`` among them),
+and on the same extraction none of them is over the limit at SS, so the
+flow's repairs did not act on them. Why these nets read slower at FF than
+at SS is not yet read.
 
 6 What was not run
 ==================
