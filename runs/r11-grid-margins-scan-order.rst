@@ -201,16 +201,19 @@ and on the same extraction none of them is over the limit at SS, so the
 flow's repairs did not act on them. Why these nets read slower at FF than
 at SS is not yet read.
 
-6 What was not run
-==================
+6 Own checks and what was not run
+=================================
 
-The own checks after sign-off (``make own-checks``, the scan shift
-simulation and the four-state check) were still running when this record
-was written. Among the own checks, overflow, macro pin access (0 markers
-at 1,935 macro pins) and clock layers (91.0% of 7,983 um on M6 and M7)
-had passed. On run r10's routed database the new repair stage added 16
-cells (10 hold delay cells, 6 slew buffers) and brought hold at FF from
--4.5 to +5.0 ps on extracted parasitics, but its routing stopped twice
-with DRT-1231 on scan enable pins of untouched flops, which led to
-routing all scan enable nets again (commit dec98e6); that form is the one
-this run used.
+Every own check passed after sign-off: SLVT share 1.57% (1,331 of 84,573
+cells), utilization 49.6% and aspect 1.333, no global-route overflow,
+macro pin access (no marker at 1,935 macro pins), clock layers (91.0% of
+7,983 um on M6 and M7), insertion and skew at SS (259.9 ps, 54.8 ps) and
+FF (174.9 ps, 48.0 ps), the scan shift simulation through every chain on
+the final netlist, and the four-state check after 400 core cycles.
+
+On run r10's routed database the new repair stage had added 16 cells
+(10 hold delay cells, 6 slew buffers) and brought hold at FF from -4.5 to
++5.0 ps on extracted parasitics, but its routing stopped twice with
+DRT-1231 on scan enable pins of untouched flops, which led to routing all
+scan enable nets again (commit dec98e6), the form that this run used. The
+views were not written from this run's database.
