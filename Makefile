@@ -193,9 +193,10 @@ $(STAMPS)/final.$(FINAL_KEY): | $(STAMPS)/fix.$(FIX_KEY)
 # =============================================================================
 # Rebuilds the level to GDS from this checkout, then runs the signoff
 # command and the project's own checks: the target checks, the scan shift
-# simulation on the final netlist and the four-state reset check. It takes
-# hours and runs outside CI. Every check runs to its verdict before the
-# target fails.
+# simulation on the final netlist and the four-state reset check. The ECO
+# revision is then made on the routed base database and judged the same
+# way. It takes hours and runs outside CI. Every check runs to its verdict
+# before the target fails.
 SIGNOFF_FLAGS ?=
 
 signoff: final
@@ -204,6 +205,10 @@ signoff: final
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) scan-sim SCAN_NETLIST=6_final.v || status=1; \
 	$(MAKE) xcheck || status=1; \
+	$(MAKE) eco || status=1; \
+	signoff run signoff/sumbing_mc_eco.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/sumbing_mc_eco || status=1; \
+	OWN_CHECKS_THREADS=4 $(ROOT)/scripts/own_checks.sh $(ECO_RESULTS) || status=1; \
+	XCHECK_RTL=$(ECO_SRC)/rtl XCHECK_WORK=$(ROOT)/build/xcheck/eco $(ROOT)/scripts/xcheck.sh || status=1; \
 	exit $$status
 
 # =============================================================================

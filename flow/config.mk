@@ -156,7 +156,12 @@ export ROUTE_SETUP_MARGIN   = 10
 # takes incrementally, on the same extraction. The router gets a few
 # attempts when it finds a pin without access.
 export ROUTE_HOLD_MARGIN    = 5
-export ROUTE_SLEW_MARGIN    = 5
+
+# Repair judges slew at SS alone, and the FF Liberty's input pins are about
+# 17% larger. On run r11 a 60-load net in the descriptor intake read 300 ps
+# at SS and 332 ps at FF, so repair keeps 15% below the limit at SS here.
+export ROUTE_SLEW_MARGIN    = 15
+export ROUTE_CAP_MARGIN     = 5
 export ROUTE_ECO_ATTEMPTS   = 4
 
 # Port registers further than this from the mean arrival are reported,

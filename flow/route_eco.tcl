@@ -33,9 +33,13 @@ read_sdc $::env(PROJECT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 
-# Sign-off's uncertainty where the flow SDC keeps margins for earlier stages
+# Sign-off's uncertainty and limits where the flow SDC keeps margins for
+# earlier stages
 set_clock_uncertainty -hold  8  $sram_clock_pins
 set_clock_uncertainty -setup 25 [concat $fill_queue_clock_pins $line_valid_clock_pins]
+if { [llength $row_ready_pins] > 0 && [llength $fill_queue_cells] > 0 } {
+  unset_path_exceptions -setup -from $fill_queue_cells -to $row_ready_pins
+}
 report_slacks before
 
 # =============================================================================
@@ -70,9 +74,13 @@ foreach net [$block getNets] {
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
 
-repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN) -verbose
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -setup_margin 0 -verbose
 report_slacks repaired
+foreach corner $::env(CORNERS) {
+  puts "route_eco: slew violators at $corner"
+  report_check_types -max_slew -violators -corner $corner
+}
 
 # =============================================================================
 # Legalization of the new cells

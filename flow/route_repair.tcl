@@ -34,9 +34,13 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Sign-off's uncertainty where the flow SDC keeps margins for earlier stages
+# Sign-off's uncertainty and limits where the flow SDC keeps margins for
+# earlier stages
 set_clock_uncertainty -hold  8  $sram_clock_pins
 set_clock_uncertainty -setup 25 [concat $fill_queue_clock_pins $line_valid_clock_pins]
+if { [llength $row_ready_pins] > 0 && [llength $fill_queue_cells] > 0 } {
+  unset_path_exceptions -setup -from $fill_queue_cells -to $row_ready_pins
+}
 set_propagated_clock [all_clocks]
 report_slacks before
 

@@ -81,7 +81,15 @@ run_check "utilization aspect" openroad_py check_floorplan.py "$database" --only
 # =============================================================================
 # Routing
 # =============================================================================
-run_check gr_overflow python3 "$root/scripts/check_global_route.py" "$logs/5_1_grt.log"
+# The ECO revision is routed by one incremental stage, whose log holds both
+# its global route and its detailed route.
+grt_log=$logs/5_1_grt.log
+route_log=$logs/5_2_route.log
+if [[ -f $logs/5_2_eco_route.log ]]; then
+  grt_log=$logs/5_2_eco_route.log
+  route_log=$logs/5_2_eco_route.log
+fi
+run_check gr_overflow python3 "$root/scripts/check_global_route.py" "$grt_log"
 
 # The repair stage routes again and writes the markers that remain.
 markers=$reports/5_route_drc.rpt
@@ -89,7 +97,7 @@ if [[ -f $reports/5_route_eco_drc.rpt ]]; then
   markers=$reports/5_route_eco_drc.rpt
 fi
 run_check macro_pin_access openroad_py check_macro_access.py "$(latest 5_route.odb 6_final.odb)" \
-  --drc "$markers" --log "$logs/5_2_route.log"
+  --drc "$markers" --log "$route_log"
 
 run_check clock_layers openroad_py check_clock_layers.py "$(latest 6_final.odb 5_route.odb)"
 
