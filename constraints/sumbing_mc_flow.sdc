@@ -47,12 +47,12 @@ if {[llength $line_valid_clock_pins] > 0} {
 }
 
 # The new grant also reaches the row queue's ready flags in mc_sched through
-# fill_done, where run r11 left 158 ps. Those flags end the tag lookup as
+# fill_done. Run r11 left 158 ps on these paths, and the ECO placed on its
+# database took 238 ps of it after sizing. Those flags end the tag lookup as
 # well, at about 60 ps, so they cannot take more uncertainty. The paths from
-# the fill queue alone get a limit 220 ps below the period instead, as the
-# fill queue's own registers do.
+# the fill queue alone get a limit 300 ps below the period instead.
 set row_ready_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDF*" u_cache/u_sched/queue_ready*] -filter "name == D"]
 set fill_queue_cells [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*" u_cache/u_fill_q/*]
 if {[llength $row_ready_pins] > 0 && [llength $fill_queue_cells] > 0} {
-  set_max_delay [expr {$clk_period - 220}] -from $fill_queue_cells -to $row_ready_pins
+  set_max_delay [expr {$clk_period - 300}] -from $fill_queue_cells -to $row_ready_pins
 }
