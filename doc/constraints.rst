@@ -180,3 +180,28 @@ have a typical Liberty view alone, so their cell arcs carry 10% early and
 late instead, set on the library cells ``fakeram_256x64`` and
 ``fakeram_256x128``. Every figure that rests on the macro arcs is an
 estimate for that reason.
+
+Flow constraints
+----------------
+
+The flow reads a third file, ``sumbing_mc_flow.sdc``, which sources the
+``func`` file, frees the test pins and adds margins that apply from the
+clock tree until routing. The repair stages after routing return to the
+sign-off values, so every margin below shapes placement and the tree alone.
+The table lists them.
+
+==============================================  ==============================  ==========================================================
+endpoints                                       flow value                      reason
+==============================================  ==============================  ==========================================================
+SRAM clock pins                                 33 ps hold uncertainty          global-route estimates read SRAM input hold 20 ps better
+                                                                                than extraction
+fill queue registers                            220 ps setup uncertainty        room for the arbitration ECO's grant, about 190 ps later
+``line_valid`` flags of ``mc_tags``             65 ps setup uncertainty         room for the same grant through ``fill_done``
+``queue_ready`` flags of ``mc_sched``, from     max delay of the period less    room for the same grant through ``fill_done`` and the
+the fill queue                                  300 ps                          lookup bypass, on these paths alone
+==============================================  ==============================  ==========================================================
+
+The ``queue_ready`` flags also end the tag lookup, one of the two
+one-cycle paths, with about 60 ps to spare. A larger uncertainty there
+would tighten the lookup as well, so only the paths that start in the fill
+queue get the tighter limit.

@@ -735,7 +735,10 @@ into the channel. ``mc_bank_arb`` is held in a region in the middle of the
 rotation band, at least 20 um wide, under a partial blockage of 80% density.
 About a fifth of that area stays free for the arbitration change of the ECO,
 and the arbiter's paths into the SRAM enables and addresses keep at least
-60 ps of setup slack in the base revision.
+60 ps of setup slack in the base revision. The ECO's grant also reaches the
+fill queue's enables and, through ``fill_done``, the tag array's line valid
+flags and the row queue's ready flags. The flow keeps room on those paths
+with the margins listed under Flow constraints in the constraints document.
 
 11.4 Pins
 ---------

@@ -695,6 +695,25 @@ foreach net [$block getNets] {
   }
 }
 report_worst_slack -max
+
+# A buffer can be put before a load only when the load's cell may be
+# touched, so the base cells on the new nets are freed for the slew and
+# load repair. That repair resizes drivers alone, which are all new.
+set load_cells {}
+foreach name [dict keys $free_nets] {
+  foreach iterm [[$block findNet $name] getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && ![dict exists $added [$inst getName]] && [$inst isDoNotTouch] } {
+      $inst setDoNotTouch 0
+      lappend load_cells $inst
+    }
+  }
+}
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN) -verbose
+foreach inst $load_cells {
+  $inst setDoNotTouch 1
+}
+
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -sequence sizeup -skip_buffering \
   -skip_gate_cloning -skip_pin_swap -skip_last_gasp -verbose
 report_worst_slack -max
