@@ -40,6 +40,14 @@ ECO_SCOPE     := u_cache/u_bank_arb
 ECO_CORES     ?= 4
 ECO_LIMIT     ?= 300
 
+# The layout is keyed like a base stage, on the base revision's final key
+# and the ECO's own inputs, so that it is made again only when one changes.
+ECO_STAMPS := $(FLOW_WORK)/stamps/eco
+ECO_KEY    := $(shell $(KEY) --after $(FINAL_KEY) --section 'Route repair' \
+  $(sort $(wildcard $(ROOT)/eco/rtl/*.patch)) eco/eco.mk eco/design_json.py \
+  eco/flow/netlist_diff.py eco/flow/eco_route.tcl eco/flow/eco_compare.py eco/flow/eco_timing.tcl)
+$(if $(wildcard $(ECO_RESULTS)/6_final.gds),,$(shell rm -f $(ECO_STAMPS)/layout.*))
+
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco \
   NUM_CORES=$(ECO_CORES) SDC_FILE=$(FLOW_SDC)
@@ -51,7 +59,14 @@ eco: eco-src
 	for file in $(ECO_BASE_NEED); do \
 	  test -s $(BASE_RESULTS)/$$file || { echo "eco: no base result $(BASE_RESULTS)/$$file, run the base flow to make final first"; exit 1; }; \
 	done
-	$(MAKE) --no-print-directory eco-synth eco-route eco-final eco-check
+	if [[ -f $(ECO_STAMPS)/layout.$(ECO_KEY) ]]; then \
+	  echo "eco: layout up to date (key $(ECO_KEY))"; \
+	else \
+	  rm -f $(ECO_STAMPS)/layout.* && \
+	  $(MAKE) --no-print-directory eco-synth eco-route eco-final && \
+	  mkdir -p $(ECO_STAMPS) && touch $(ECO_STAMPS)/layout.$(ECO_KEY); \
+	fi
+	$(MAKE) --no-print-directory eco-check
 
 # Synthesis as make synth runs it, on the patched copy
 eco-synth:
