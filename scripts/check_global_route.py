@@ -14,6 +14,8 @@ TABLE_ROW = re.compile(r"^(\S+)\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\
 ERROR = re.compile(r"\[ERROR [A-Z]+-\d+\]|GRT-0116|Command exited with non-zero status|Command terminated by signal")
 OVERFLOW_NETS = re.compile(r"Nets with overflow: (\d+)")
 FINISHED = re.compile(r"^Elapsed time: ")
+ECO_ROUTE = re.compile(r"^eco_route: incremental global route of (\d+) nets done")
+ECO_END = re.compile(r"^eco_route: router markers \d+ after this stage")
 
 
 def verdict(passed, figure):
@@ -63,6 +65,19 @@ def main():
         tables = read_tables(lines)
     except ValueError as error:
         verdict(False, f"cannot run: {args.log} {error}")
+    # The ECO stage routes its nets by one incremental global route, which
+    # prints no table and stops with GRT-0232 when congestion remains.
+    eco = [ECO_ROUTE.match(line) for line in lines if ECO_ROUTE.match(line)]
+    if not tables and eco:
+        errors = [line.strip() for line in lines if ERROR.search(line) or "GRT-0232" in line]
+        finished = any(ECO_END.match(line) for line in lines)
+        print(f"log               {args.log}")
+        for line in errors[:5]:
+            print(f"  {line}")
+        if not finished:
+            verdict(False, "the log does not end, so the route is not finished")
+        verdict(not errors, f"0 (incremental route of {eco[-1].group(1)} nets, {len(errors)} error lines)"
+                if not errors else f"{len(errors)} error lines in the incremental route")
     if not tables:
         verdict(False, f"cannot run: no congestion table in {args.log}")
     # The incremental routes print no table, only a count of nets that

@@ -786,6 +786,7 @@ foreach name [dict keys $changed] {
 puts "eco_route: [dict size $changed] nets changed, $destroyed wires removed"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+puts "eco_route: incremental global route of [dict size $changed] nets done"
 
 # Nets left without pins go only now, because the incremental global
 # router still holds the nets it was told of and stopped on a destroyed one.
