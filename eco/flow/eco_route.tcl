@@ -687,6 +687,17 @@ foreach inst [dict values $added] {
     }
   }
 }
+
+# A new flop's scan input hangs on the output net of the flop before it in
+# the chain, with no delay between them. That net is freed, so that hold
+# repair can put a delay cell before the scan input.
+foreach inst [dict values $added] {
+  set scan_in [$inst findITerm SI]
+  if { $scan_in ne "NULL" && [$scan_in getNet] ne "NULL" } {
+    dict set free_nets [[$scan_in getNet] getName] 1
+  }
+}
+
 set held_nets {}
 foreach net [$block getNets] {
   if { ![$net isSpecial] && ![dict exists $free_nets [$net getName]] && ![$net isDoNotTouch] } {
@@ -717,6 +728,19 @@ foreach inst $load_cells {
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -sequence sizeup -skip_buffering \
   -skip_gate_cloning -skip_pin_swap -skip_last_gasp -verbose
 report_worst_slack -max
+
+# Hold is repaired at the new scan inputs alone. Placement estimates read
+# hold on the routed base 30 ps worse than extraction at some endpoints, so
+# a repair of every endpoint would chase misses that are not there.
+set hold_margin [expr { $::env(HOLD_SLACK_MARGIN) * 1e-12 }]
+foreach inst [dict values $added] {
+  if { [$inst findITerm SI] ne "NULL" } {
+    set scan_in [get_pins "[$inst getName]/SI"]
+    rsz::repair_hold_pin $scan_in 0.0 $hold_margin 0 0.2 10
+    puts [format "eco_route: hold slack at %s/SI %.1f ps on estimates" [$inst getName] \
+      [get_property $scan_in slack_min]]
+  }
+}
 report_check_types -max_slew -max_capacitance -violators
 foreach inst $held_cells {
   $inst setDoNotTouch 0
