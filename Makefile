@@ -174,6 +174,12 @@ $(STAMPS)/fix.$(FIX_KEY): | $(STAMPS)/route.$(ROUTE_KEY)
 	$(call orfs_run,flow/route_repair.tcl,5_4_route_repair)
 	$(call orfs_run,flow/route_swap.tcl,5_4_route_swap)
 	$(call orfs_run,flow/route_eco.tcl,5_4_route_eco)
+	EXTRACT_ODB=5_2_route.odb EXTRACT_SPEF=$(RESULTS)/5_2_route_eco.spef \
+	  $(call orfs_run,flow/route_extract.tcl,5_4_route_extract_eco)
+	REPAIR_ODB=5_2_route.odb REPAIR_SPEF=5_2_route_eco.spef SWAP_LIST=5_4_route_swaps_eco.txt \
+	  $(call orfs_run,flow/route_repair.tcl,5_4_route_repair_eco)
+	SWAP_IN=5_2_route.odb SWAP_OUT=5_2_route.odb SWAP_LIST=5_4_route_swaps_eco.txt \
+	  $(call orfs_run,flow/route_swap.tcl,5_4_route_swap_eco)
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 

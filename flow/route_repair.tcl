@@ -5,7 +5,12 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_2_route_drt.odb
+# The same session checks the database again after the cell changes of
+# route_eco.tcl, under other file names.
+set repair_odb  [expr { [info exists ::env(REPAIR_ODB)] ? $::env(REPAIR_ODB) : "5_2_route_drt.odb" }]
+set repair_spef [expr { [info exists ::env(REPAIR_SPEF)] ? $::env(REPAIR_SPEF) : "5_2_route_drt.spef" }]
+set swap_list   [expr { [info exists ::env(SWAP_LIST)] ? $::env(SWAP_LIST) : "5_4_route_swaps.txt" }]
+read_db $::env(RESULTS_DIR)/$repair_odb
 
 set block [ord::get_db_block]
 
@@ -28,7 +33,7 @@ proc report_slacks { label } {
 # corners, since the kit has a single rule set. The SDC is read once, after
 # the SPEF, so that the port budgets count from the routed tree.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_drt.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$repair_spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
@@ -78,7 +83,7 @@ proc footprint { master_name } {
 if { [llength [$block getInsts]] != [dict size $cells] } {
   error "route_repair: repair added or removed cells"
 }
-set handle [open $::env(RESULTS_DIR)/5_4_route_swaps.txt w]
+set handle [open $::env(RESULTS_DIR)/$swap_list w]
 set swaps 0
 foreach inst [$block getInsts] {
   set old [dict get $cells [$inst getName]]

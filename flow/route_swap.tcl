@@ -2,10 +2,13 @@
 # route_swap.tcl : threshold-voltage swaps onto the routed database
 # =============================================================================
 
-read_db $::env(RESULTS_DIR)/5_2_route_drt.odb
+set swap_in   [expr { [info exists ::env(SWAP_IN)] ? $::env(SWAP_IN) : "5_2_route_drt.odb" }]
+set swap_out  [expr { [info exists ::env(SWAP_OUT)] ? $::env(SWAP_OUT) : "5_2_route_swapped.odb" }]
+set swap_list [expr { [info exists ::env(SWAP_LIST)] ? $::env(SWAP_LIST) : "5_4_route_swaps.txt" }]
+read_db $::env(RESULTS_DIR)/$swap_in
 set block [ord::get_db_block]
 
-set handle [open $::env(RESULTS_DIR)/5_4_route_swaps.txt]
+set handle [open $::env(RESULTS_DIR)/$swap_list]
 set swaps 0
 foreach line [split [read $handle] "\n"] {
   if { $line eq "" } {
@@ -29,4 +32,4 @@ foreach net [$block getNets] {
   }
 }
 puts "route_swap: $swaps swaps applied"
-write_db $::env(RESULTS_DIR)/5_2_route_swapped.odb
+write_db $::env(RESULTS_DIR)/$swap_out
