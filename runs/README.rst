@@ -35,9 +35,11 @@ r10   r10-clock-layers-and-       4c4dc50     GDS,       +11.2        0       -4
       route-repair.rst                        sign-off
 r11   r11-grid-margins-scan-      236f893     GDS,       +10.4        0       +9.0      0      0         11,700
       order.rst                               sign-off
+r12   r12-fast-corner-slew-eco-   bd4bfa3     GDS,       -13.2        -0.197  +8.4      0      0         11,695
+      room.rst                                sign-off
 ====  ==========================  ==========  =========  ===========  ======  ========  =====  ========  ==========
 
-For runs r08, r10 and r11 the figures are the ``signoff`` command's, with
+For runs r08, r10, r11 and r12 the figures are the ``signoff`` command's, with
 extracted parasitics: setup at SS, hold at FF, and the DRC markers of the
 kit's deck outside the classes that stock blocks also break. Run r10 used
 run r09's database up to the clock tree and the flow of commit 9f02e11
