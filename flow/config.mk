@@ -84,9 +84,13 @@ export PLACE_DENSITY          = 0.60
 
 # Run r10 left five pins over the 320 ps slew limit after routing, at 1.2
 # to 1.6 times their global-route estimates, all of which had been under
-# the limit with no margin. Repair keeps 10% below the slew and load
-# limits, and the scan wires, which carry no functional timing, 40%.
-export SLEW_MARGIN      = 10
+# the limit with no margin. Repair judges slew at SS alone, and the FF
+# Liberty's input pins are about 17% larger, so run r11's 60-load nets
+# read 300 ps at SS and 332 ps at FF. Repair keeps 20% below the slew
+# limit and 10% below the load limit, so that such nets are buffered
+# before the tree, while timing repair still sees them. The scan wires,
+# which carry no functional timing, keep 40%.
+export SLEW_MARGIN      = 20
 export CAP_MARGIN       = 10
 export SCAN_SLEW_MARGIN = 40
 export GPL_TIMING_DRIVEN      = 1
