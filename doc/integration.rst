@@ -11,13 +11,16 @@ outline, pins, macros, placement, clock tree and M8 and M9 grid of the base
 revision.
 
 Every figure below is of the base revision and names the run that measured
-it. Run r10 is the latest recorded build. It took the frozen RTL to a routed
-GDS at commit 9f02e11, and the whole ``signoff`` command gave SIGNOFF FAIL
-on it. Hold misses by 4.5 ps at FF on two write-data pins of bank 6,
-five pins break the slew limit by up to 48 ps, the grid's via stacks break
-M5.W.3, and two M3 spacing markers remain. The block is therefore not
-signed off, and a later build will replace these figures. The ECO revision
-has not been built, so none of its physical figures exists yet (section 7).
+it. Run r12 is the latest build from an empty build folder. It took the
+frozen RTL to a routed GDS at commit bd4bfa3, and the whole ``signoff``
+command gave SIGNOFF FAIL on it for one class alone: setup at SS misses by
+13.2 ps on 31 endpoints from ``desc_valid`` into the descriptor intake.
+The block is therefore not signed off, and a later build will replace
+these figures. The views were written from run r10's database, whose
+outline, pins and grid straps differ from run r12's only in the strap
+pitch of section 4. The ECO revision has been laid out on the routed
+databases of runs r11 and r12 but not signed off, so none of its physical
+figures is final yet (section 7).
 
 1 Outline and pins
 ==================
@@ -84,8 +87,8 @@ edge. Each is distributed inside the block by its own H-tree, and the SRAM
 clock pins hang on the ``clk`` tree. The decoder core's shared tree balances
 the block by its insertion delay, which must stay within 350 ps at every flop
 and macro clock pin, with a skew within 80 ps. Table 4 gives the arrivals
-measured by the own checks ``insertion`` and ``skew`` on run r10's final
-SPEF (commit 9f02e11). Arrivals are late rise arrivals from the clock pin,
+measured by the own checks ``insertion`` and ``skew`` on run r12's final
+SPEF (commit bd4bfa3). Arrivals are late rise arrivals from the clock pin,
 with the 5% OCV of the ``func`` SDC and the pin driven by
 ``BUFx8_ASAP7_75t_L``.
 
@@ -94,23 +97,23 @@ item                                     ``clk`` SS       ``clk`` FF       ``reg
 =======================================  ===============  ===============  ==============  ==============
 sinks                                    10,083 flops,    10,083 flops,    88 flops        88 flops
                                          13 macro pins    13 macro pins
-earliest arrival                         207.7            129.5            61.7            37.2
-mean arrival                             224.0            141.8            63.4            39.1
-insertion delay (latest arrival)         257.1            172.8            64.9            40.6
-skew                                     49.4             43.3             3.2             3.4
-macro clock pins                         220.5 to 257.1   141.1 to 172.8
-mean flop arrival for the port budgets   207.3            131.7            57.9            35.9
-port registers from that mean            -13.1 to +24.6   -9.6 to +22.6    -1.4 to +1.4    -1.7 to +1.3
+earliest arrival                         204.6            126.5            61.6            37.5
+mean arrival                             224.3            142.1            62.7            38.6
+insertion delay (latest arrival)         258.9            174.1            64.0            39.9
+skew                                     54.4             47.6             2.4             2.3
+macro clock pins                         219.2 to 258.9   139.8 to 174.1
+mean flop arrival for the port budgets   207.6            132.0            57.3            35.5
+port registers from that mean            -13.1 to +22.7   -9.5 to +21.5    -1.0 to +1.2    -1.0 to +1.1
 =======================================  ===============  ===============  ==============  ==============
 
 All figures are in ps. SS is 0.63 V and 100 °C, and FF is 0.77 V and 0 °C.
-The latest sinks are SRAM clock pins (``u_bank4`` at 257.1 ps at SS). The
+The latest sinks are SRAM clock pins (``u_bank4`` at 258.9 ps at SS). The
 mean flop arrival is the average of each flop's early and late arrival. Port
 registers must stay within 42 ps of it on ``clk`` and 200 ps on ``reg_clk``.
 
 The port budgets of the specification, section 2, count from the mean clock
 arrival at the block's registers. A neighbour gets its whole budget when its
-own registers are clocked at that mean, that is 207.3 ps (SS) and 131.7 ps
+own registers are clocked at that mean, that is 207.6 ps (SS) and 132.0 ps
 (FF) after ``clk`` reaches this block's pin. The Liberty models carry the
 insertion delay in their arcs, so a timing run of the core with the models
 sets no latency on the block's clock pins.
@@ -171,8 +174,8 @@ height of the core, and the core's grid lands on them. Below them, the
 standard-cell rails on M1 and M2 reach M9 through via stacks, and the macros
 reach it through M5 and M8 straps of their own. Table 6 gives the straps as
 the flow sets them from commit fa24c01 on, read from run r11's floorplan
-database. Run r10's straps were 10.0 um apart for each net (23 VDD and
-24 VSS), and its LEF and the drop figures below are of that grid.
+database and unchanged in run r12. Run r10's straps were 10.0 um apart for
+each net (23 VDD and 24 VSS), and its LEF is of that grid.
 
 =========================  ===================================================
 item                       value
@@ -193,28 +196,27 @@ length                     from y 2.12 to 176.62 um
 The static drop is limited to 3% a rail at SS, 18.9 mV at 0.63 V. The drops
 of the core's grid and of this block add, so the limit is shared between the
 two levels. The block was judged against the whole 3%, with ideal supplies
-at its M9 straps. Table 7 gives what it took in run r10 (``signoff`` check
-``ir``, commit 9f02e11) and what is left for the core level from its supply
+at its M9 straps. Table 7 gives what it took in run r12 (``signoff`` check
+``ir``, commit bd4bfa3) and what is left for the core level from its supply
 down to those straps.
 
 ====  ===============  ========================================  =================
-rail  block, run r10   worst point                               left for the core
+rail  block, run r12   worst point                               left for the core
 ====  ===============  ========================================  =================
-VDD   10.2 mV (1.62%)  ``clkbuf_sram_8`` at (190.62, 83.43) um   8.7 mV (1.38%)
-VSS   7.0 mV (1.12%)   ``u_bank4`` macro at (66.56, 141.74) um   11.9 mV (1.88%)
+VDD   6.3 mV (1.00%)   ``u_bank5`` macro at (110.00, 142.13) um  12.6 mV (2.00%)
+VSS   7.2 mV (1.14%)   ``clkbuf_7_65__f_clk`` at (190.30,        11.7 mV (1.86%)
+                       68.58) um
 ====  ===============  ========================================  =================
 
-The block thus uses 54% of the VDD budget and 37% of the VSS budget. Run
-r10's grid had via stacks as wide as the straps. From commit 5500475 each
-stack is one cut wide, which the specification, section 12.2, puts at
-1.1 mV at the rails' current. The drop of that grid has not been measured,
-and the share left for the core is smaller by what it adds.
+The block thus uses 33% of the VDD budget and 38% of the VSS budget. Run
+r10's grid, with via stacks as wide as the straps and straps 10 um apart,
+took 10.2 mV on VDD and 7.0 mV on VSS.
 
 4.3 Power
 ---------
 
 Table 8 gives the power at SS from the ``signoff`` check ``power`` of run
-r10 (commit 9f02e11). Activity comes from the testbench's ``workload`` run
+r12 (commit bd4bfa3). Activity comes from the testbench's ``workload`` run
 (16x16 compound luma blocks on cache hits, ``clk`` at 1,188 MHz) without
 cell delays, so glitch power is left out.
 
@@ -225,7 +227,7 @@ clock network                          13.1 mW
 registers                              13.5 mW
 combinational logic                    7.0 mW
 SRAM macros                            84.5 mW
-total                                  118.0 mW
+total                                  118.1 mW
 =====================================  ========
 
 The total includes 2.8 mW of leakage, and is a current of 187 mA at 0.63 V. The macro
@@ -306,7 +308,7 @@ has stopped both clocks, and ``test_mode`` is static.
 Every flop is an ASAP7 scan flop on one of 16 chains from ``scan_in[n]`` to
 ``scan_out[n]``, except the two flops of each reset synchroniser. No chain
 mixes the two clock domains. Table 11 gives the chains with their lengths
-in run r10, from the scan shift simulation on its final netlist, which
+in run r12, from the scan shift simulation on its final netlist, which
 passed every chain with no mismatch.
 
 =========  ===========  ============  ===============  ===========  ===========
@@ -363,16 +365,18 @@ its length by one, and with it whether its output is inverted.
 
 The ECO revision is placed into the routed database of the base revision.
 Outline, pins, macros, placement, clock tree and the layers from V7 to M9
-are frozen, and every cell that it adds is named ``eco_``. In run r10 the paths from the
-fill queue through ``mc_bank_arb`` into the SRAM enables and addresses had
-+65.0 ps of setup slack, above the 60 ps that the change needs.
+are frozen, and every cell that it adds is named ``eco_``. In run r12 the
+paths from the fill queue through ``mc_bank_arb`` into the SRAM enables and
+addresses had +128.9 ps of setup slack on the flow's extraction, above the
+60 ps that the change needs.
 
 7.1 Figures of the ECO revision
 -------------------------------
 
-The ECO revision has not been built, so no figure of sections 1 to 6 has
-been measured for it. Table 13 gives what its final run will measure and
-the check that measures it.
+The ECO revision has been laid out on the routed databases of runs r11 and
+r12, but not signed off, so no figure of sections 1 to 6 is final for it.
+Table 13 gives what its final run will measure and the check that measures
+it.
 
 =========================================  ============================================
 figure                                     measured by
@@ -397,13 +401,12 @@ those figures.
 ============================================  ====================================================
 figure                                        rests on
 ============================================  ====================================================
-setup and hold slack through an SRAM,         the typical view, derated by 10%
-with the 4.5 ps hold miss at FF on bank 6
+setup and hold slack through an SRAM          the typical view, derated by 10%
 arrivals at the 13 macro clock pins           the clock pin capacitance of the typical view
 (Table 4)
 SRAM macro power, 84.5 mW                     the typical view's 43.5 mW and the configured
                                               3 mW and 5 mW a macro
-total power, 118.0 mW                         the macro power above
+total power, 118.1 mW                         the macro power above
 static drop on both rails (Table 7)           the total power above
 ============================================  ====================================================
 
