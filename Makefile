@@ -180,16 +180,6 @@ $(STAMPS)/fix.$(FIX_KEY): | $(STAMPS)/route.$(ROUTE_KEY)
 	  $(call orfs_run,flow/route_repair.tcl,5_4_route_repair_eco)
 	SWAP_IN=5_2_route.odb SWAP_OUT=5_2_route.odb SWAP_LIST=5_4_route_swaps_eco.txt \
 	  $(call orfs_run,flow/route_swap.tcl,5_4_route_swap_eco)
-	if grep -Eq "route_repair: swapped +setup violations [1-9]" $(LOGS)/5_4_route_repair_eco.log; then \
-	  ROUTE_ECO_ODB=5_2_route.odb ROUTE_ECO_SPEF=5_2_route_eco.spef ROUTE_ECO_SETUP=1 \
-	    $(call orfs_run,flow/route_eco.tcl,5_4_route_eco_setup) && \
-	  EXTRACT_ODB=5_2_route.odb EXTRACT_SPEF=$(RESULTS)/5_2_route_setup.spef \
-	    $(call orfs_run,flow/route_extract.tcl,5_4_route_extract_setup) && \
-	  REPAIR_ODB=5_2_route.odb REPAIR_SPEF=5_2_route_setup.spef SWAP_LIST=5_4_route_swaps_setup.txt \
-	    $(call orfs_run,flow/route_repair.tcl,5_4_route_repair_setup) && \
-	  SWAP_IN=5_2_route.odb SWAP_OUT=5_2_route.odb SWAP_LIST=5_4_route_swaps_setup.txt \
-	    $(call orfs_run,flow/route_swap.tcl,5_4_route_swap_setup); \
-	fi
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 

@@ -5,12 +5,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-# A second pass takes the routed result of the first, with its own
-# extraction, and repairs setup by sizing and buffering as well.
-set eco_odb   [expr { [info exists ::env(ROUTE_ECO_ODB)] ? $::env(ROUTE_ECO_ODB) : "5_2_route_swapped.odb" }]
-set eco_spef  [expr { [info exists ::env(ROUTE_ECO_SPEF)] ? $::env(ROUTE_ECO_SPEF) : "5_2_route_drt.spef" }]
-set eco_setup [expr { [info exists ::env(ROUTE_ECO_SETUP)] && $::env(ROUTE_ECO_SETUP) }]
-read_db $::env(RESULTS_DIR)/$eco_odb
+read_db $::env(RESULTS_DIR)/5_2_route_swapped.odb
 
 set block [ord::get_db_block]
 
@@ -31,7 +26,7 @@ proc report_slacks { label } {
 # Swaps of threshold voltage keep every pin shape, so the extraction of the
 # routed database still holds.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/$eco_spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_drt.spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
@@ -73,19 +68,14 @@ foreach net [$block getNets] {
 # =============================================================================
 # Repair
 # =============================================================================
-# Setup was repaired before by swaps that keep every wire. Here slew, load
-# and hold are repaired, which needs new buffers and delay cells, and in
-# the second pass setup too. New and changed nets take global-route
-# estimates.
+# Setup was repaired before by swaps that keep every wire. Here only slew,
+# load and hold are repaired, which needs new buffers and delay cells. New
+# and changed nets take global-route estimates.
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
 
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -setup_margin 0 -verbose
-if { $eco_setup } {
-  repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -sequence sizeup,buffer \
-    -skip_pin_swap -skip_gate_cloning -skip_last_gasp -verbose
-}
 report_slacks repaired
 foreach corner $::env(CORNERS) {
   puts "route_eco: slew violators at $corner"
