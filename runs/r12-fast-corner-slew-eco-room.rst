@@ -146,17 +146,25 @@ chains, and the four-state check after 400 core cycles.
 
 The repair stage now extracts its own result again and swaps threshold
 voltages where setup misses (commit df898eb). On this run's database that
-pass made 33 swaps and left -0.7 ps at one endpoint. Where misses remain, a
-second pass of the stage repairs setup by sizing and buffering as well and
-routes again (commit 6ce12b9). That second pass was tried on a copy of
-this run's database, outside ``make signoff``: its slew repair again
-buffered the net first and read +19.4 ps on estimates, so it found no
-setup violation to size. The cause underneath is that global-route
-estimates read a 119-load net about 33 ps faster than its extraction, and
-that slew at FF is first repaired after routing. The next clean run
-should keep the placement's slew margin wide enough for the fast corner,
-so that such nets are buffered before the tree, where timing repair still
-sees them.
+pass made 33 swaps and left -0.7 ps at one endpoint. A second pass of the
+stage, which repaired setup by sizing and buffering as well and routed
+again (commit 6ce12b9), was tried on a copy of this run's database outside
+``make signoff``. Its slew repair buffered the net once more before any
+setup repair and read +19.4 ps on estimates, so it found no setup
+violation to size. After routing, its extraction read -41.5 ps on 53
+endpoints, and swaps reached -36.1 ps on 26::
+
+  route_repair: before   WC  worst setup    -41.5 ps, worst hold     23.7 ps
+  route_repair: swapped  WC  worst setup    -36.1 ps, worst hold     23.7 ps
+  route_repair: swapped  setup violations 26, hold violations 0
+
+The second pass was taken out again. The cause underneath is that
+global-route estimates read this 119-load net about 33 ps faster than its
+extraction, and that slew at FF was first repaired after routing, where
+every new buffer is judged on such estimates. Placement now keeps 20%
+below the slew limit (commit 1b31e8f), so that such nets are buffered
+before the tree, where timing repair still sees them. No run has been
+made with it yet.
 
 The ECO part of ``make signoff`` started the ECO stage of commit bd4bfa3,
 without the slew and hold repair of the new nets that later commits add,
