@@ -58,7 +58,7 @@ CTS_KEY   := $(shell $(KEY) --after $(DP_KEY) --section 'Clock tree' flow/cts_pr
 GRT_KEY   := $(shell $(KEY) --after $(CTS_KEY) --section Routing flow/route_pre.tcl)
 ROUTE_KEY := $(shell $(KEY) --after $(GRT_KEY))
 FIX_KEY   := $(shell $(KEY) --after $(ROUTE_KEY) --section 'Route repair' \
-  flow/route_extract.tcl flow/route_repair.tcl flow/route_swap.tcl flow/route_eco.tcl \
+  flow/route_extract.tcl flow/route_repair.tcl flow/route_swap.tcl flow/route_eco.tcl flow/route_attempts.tcl \
   scripts/port_registers.tcl)
 FINAL_KEY := $(shell $(KEY) --after $(FIX_KEY) --section Finishing flow/final_pre.tcl)
 

@@ -45,7 +45,8 @@ ECO_LIMIT     ?= 300
 ECO_STAMPS := $(FLOW_WORK)/stamps/eco
 ECO_KEY    := $(shell $(KEY) --after $(FINAL_KEY) --section 'Route repair' \
   $(sort $(wildcard $(ROOT)/eco/rtl/*.patch)) eco/eco.mk eco/design_json.py \
-  eco/flow/netlist_diff.py eco/flow/eco_route.tcl eco/flow/eco_compare.py eco/flow/eco_timing.tcl)
+  eco/flow/netlist_diff.py eco/flow/eco_route.tcl eco/flow/eco_compare.py eco/flow/eco_timing.tcl \
+  flow/route_extract.tcl flow/route_repair.tcl flow/route_swap.tcl flow/route_attempts.tcl)
 $(if $(wildcard $(ECO_RESULTS)/6_final.gds),,$(shell rm -f $(ECO_STAMPS)/layout.*))
 
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -86,6 +87,12 @@ eco-route:
 	$(PYTHON) eco/flow/eco_compare.py $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/5_2_route.v \
 	  --patch $(ECO_RESULTS)/eco_patch.txt --work $(ROOT)/build/eco/compare 2>&1 | tee $(ECO_REPORTS)/eco_compare.txt
 	cp $(BASE_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
+	EXTRACT_ODB=5_2_route.odb EXTRACT_SPEF=$(ECO_RESULTS)/5_2_route.spef \
+	  $(call eco_run,flow/route_extract.tcl,5_4_route_extract)
+	REPAIR_ODB=5_2_route.odb REPAIR_SPEF=5_2_route.spef SWAP_LIST=5_4_route_swaps.txt SWAP_THROUGH='eco_*' \
+	  $(call eco_run,flow/route_repair.tcl,5_4_route_repair)
+	SWAP_IN=5_2_route.odb SWAP_OUT=5_2_route.odb SWAP_LIST=5_4_route_swaps.txt \
+	  $(call eco_run,flow/route_swap.tcl,5_4_route_swap)
 
 eco-final:
 	$(ECO_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_3_fillcell do-5_route do-5_route.sdc

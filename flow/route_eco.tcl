@@ -180,6 +180,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # takes a quarter of an hour of pin access. The scan enable nets carry no
 # functional timing, so all of them are routed again from the start.
 set enables 0
+set to_route [dict keys $changed]
 foreach net [$block getNets] {
   set name [$net getName]
   if { [$net isSpecial] || [dict exists $changed $name] || [$net getWire] eq "NULL" } {
@@ -188,6 +189,7 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if { [[$iterm getMTerm] getName] eq "SE" } {
       odb::dbWire_destroy [$net getWire]
+      lappend to_route $name
       incr enables
       break
     }
@@ -198,55 +200,15 @@ puts "route_eco: $enables scan enable nets routed again"
 # =============================================================================
 # Detailed routing of the changed nets
 # =============================================================================
-# The router can stop with DRT-1231 on a pin that no edit touched. That
-# pin's net then loses its wire as well, and routing starts again.
+source [file join [file dirname [info script]] route_attempts.tcl]
 set drc_report $::env(REPORTS_DIR)/5_route_eco_drc.rpt
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1
-  } message]
-  set output [utl::teeStringEnd]
-  if { !$failed } {
-    break
-  }
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-  if { $attempt >= $::env(ROUTE_ECO_ATTEMPTS) || [llength $pins] == 0 } {
-    error "route_eco: detailed routing failed: $message"
-  }
-  foreach {- pin} $pins {
-    set split [string last / $pin]
-    set name [string range $pin 0 [expr { $split - 1 }]]
-    set inst [$block findInst $name]
-    if { $inst eq "NULL" } {
-      set inst [$block findInst [string map {\\ {}} $name]]
-    }
-    if { $inst eq "NULL" } {
-      error "route_eco: no cell for pin $pin"
-    }
-    set net [[$inst findITerm [string range $pin [expr { $split + 1 }] end]] getNet]
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-    puts "route_eco: attempt $attempt, no access to $pin, wire of [$net getName] removed"
-  }
-}
+route_attempts $block $to_route $drc_report $::env(ROUTE_ECO_ATTEMPTS) route_eco
 if { ![design_is_routed] } {
   error "route_eco: design has unrouted nets"
 }
 
 # Markers against those that detailed routing left before
-proc marker_count { path } {
-  if { ![file exists $path] } {
-    error "route_eco: no marker report $path"
-  }
-  set handle [open $path]
-  set count [regexp -all {violation type:} [read $handle]]
-  close $handle
-  return $count
-}
-puts "route_eco: router markers [marker_count $::env(REPORTS_DIR)/5_route_drc.rpt] after routing,\
-  [marker_count $drc_report] after this stage"
+puts "route_eco: router markers [lindex [marker_nets $::env(REPORTS_DIR)/5_route_drc.rpt] 0] after routing,\
+  [lindex [marker_nets $drc_report] 0] after this stage"
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -50,8 +50,11 @@ set_propagated_clock [all_clocks]
 report_slacks before
 
 # The arbitration change of the ECO revision needs 60 ps on these paths.
-set arb_path [find_timing_paths -path_delay max -through [get_pins -hierarchical u_cache/u_bank_arb/*]]
-puts [format "route_repair: before   worst setup through mc_bank_arb %.1f ps" [get_property $arb_path slack]]
+set arb_pins [get_pins -quiet -hierarchical u_cache/u_bank_arb/*]
+if { [llength $arb_pins] > 0 } {
+  set arb_path [find_timing_paths -path_delay max -through $arb_pins]
+  puts [format "route_repair: before   worst setup through mc_bank_arb %.1f ps" [get_property $arb_path slack]]
+}
 
 # =============================================================================
 # Setup by threshold voltage
@@ -66,6 +69,33 @@ puts [format "route_repair: before   worst setup through mc_bank_arb %.1f ps" [g
 set cells [dict create]
 foreach inst [$block getInsts] {
   dict set cells [$inst getName] [[$inst getMaster] getName]
+}
+
+# The ECO revision swaps only cells on paths through its own cells, so that
+# the rest of the base revision stays as it was.
+if { [info exists ::env(SWAP_THROUGH)] } {
+  set through [get_pins -quiet -hierarchical $::env(SWAP_THROUGH)]
+  if { [llength $through] == 0 } {
+    error "route_repair: no pins match $::env(SWAP_THROUGH)"
+  }
+  set free [dict create]
+  foreach path [find_timing_paths -path_delay max -through $through -slack_max $::env(ROUTE_SETUP_MARGIN) \
+    -group_path_count 2000 -endpoint_path_count 4] {
+    foreach point [get_property $path points] {
+      set inst [sta::sta_to_db_inst [[get_property $point pin] instance]]
+      if { $inst ne "NULL" && $inst ne "" } {
+        dict set free $inst 1
+      }
+    }
+  }
+  set held 0
+  foreach inst [$block getInsts] {
+    if { ![dict exists $free $inst] && ![$inst isDoNotTouch] } {
+      $inst setDoNotTouch 1
+      incr held
+    }
+  }
+  puts "route_repair: [dict size $free] cells on paths through $::env(SWAP_THROUGH) may swap, $held held"
 }
 
 set_dont_use $::env(DONT_USE_CELLS)

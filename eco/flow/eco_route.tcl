@@ -157,6 +157,80 @@ foreach source [dict keys $groups] {
 }
 puts "eco_route: [dict size $adopted] of [dict size $groups] new outputs take over an old net with its buffers"
 
+# The old arbiter's inputs often sit behind buffers that the flow placed
+# for them. A new cell's input joins the net of its source's buffer tree
+# that held the most pins of removed cells, so that those buffers keep
+# their loads and stay, and the source's other loads see no new wire.
+proc removed_pins { net } {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [dict exists $::doomed [plain [[$iterm getInst] getName]]] } {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc busiest_net { root } {
+  set best $root
+  set best_count [removed_pins $root]
+  set pending [list $root]
+  while { [llength $pending] > 0 } {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if { ![$iterm isInputSignal] || ![is_buffer $inst] } {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      if { $net eq "NULL" } {
+        continue
+      }
+      set count [removed_pins $net]
+      if { $count > $best_count } {
+        set best $net
+        set best_count $count
+      }
+      lappend pending $net
+    }
+  }
+  return $best
+}
+
+set reused [dict create]
+foreach line $lines {
+  if { [lindex $line 0] ne "connect" || [lindex $line 1] ne "new" } {
+    continue
+  }
+  set words [lrange $line 4 end]
+  if { [dict exists $reused $words] } {
+    continue
+  }
+  switch -- [lindex $words 0] {
+    cell {
+      set root [[db_inst [lindex $words 1]] findITerm [lindex $words 2]]
+      set root [$root getNet]
+    }
+    port {
+      set root [$block findBTerm [lindex $words 1]]
+      set root [expr { $root eq "NULL" ? "NULL" : [$root getNet] }]
+    }
+    default {
+      continue
+    }
+  }
+  if { $root eq "NULL" } {
+    continue
+  }
+  set net [busiest_net $root]
+  if { $net ne $root } {
+    dict set reused $words $net
+    puts "eco_route: loads of $words join [$net getName], behind the buffers of [$root getName]"
+  }
+}
+puts "eco_route: [dict size $reused] sources reach the new cells through their old buffers"
+
 set removed {}
 set added [dict create]
 set origin [dict create]
@@ -217,6 +291,9 @@ foreach line $lines {
 }
 
 proc source_net { words } {
+  if { [dict exists $::reused $words] } {
+    return [dict get $::reused $words]
+  }
   switch -- [lindex $words 0] {
     port {
       set bterm [$::block findBTerm [lindex $words 1]]
@@ -826,6 +903,7 @@ foreach name [lsort -unique $empty_nets] {
 # attempt at about 25 minutes each, as the repair stage did. The scan
 # enable nets carry no functional timing, so all of them are routed again.
 set enables 0
+set to_route [dict keys $changed]
 foreach net [$block getNets] {
   if { [$net isSpecial] || [dict exists $changed [$net getName]] || [$net getWire] eq "NULL" } {
     continue
@@ -833,6 +911,7 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if { [[$iterm getMTerm] getName] eq "SE" } {
       odb::dbWire_destroy [$net getWire]
+      lappend to_route [$net getName]
       incr enables
       break
     }
@@ -843,52 +922,13 @@ puts "eco_route: $enables scan enable nets routed again"
 # =============================================================================
 # Detailed routing of the changed nets
 # =============================================================================
-# The router can stop with DRT-1231 on a pin that no edit touched. That
-# pin's net then loses its wire as well, and routing starts again.
+source [file join [file dirname [info script]] .. .. flow route_attempts.tcl]
 set drc_report $::env(REPORTS_DIR)/5_route_eco_drc.rpt
-set attempts $::env(ROUTE_ECO_ATTEMPTS)
-for { set attempt 1 } { 1 } { incr attempt } {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1
-  } message]
-  set output [utl::teeStringEnd]
-  if { !$failed } {
-    break
-  }
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-  if { $attempt >= $attempts || [llength $pins] == 0 } {
-    error "eco_route: detailed routing failed: $message"
-  }
-  foreach {- pin} $pins {
-    regsub -all {\\} $pin {} pin
-    set split [string last / $pin]
-    set inst_name [string range $pin 0 [expr { $split - 1 }]]
-    set inst [$block findInst $inst_name]
-    if { $inst eq "NULL" && [dict exists $by_name $inst_name] } {
-      set inst [dict get $by_name $inst_name]
-    }
-    if { $inst eq "NULL" } {
-      error "eco_route: no cell for pin $pin"
-    }
-    set net [[$inst findITerm [string range $pin [expr { $split + 1 }] end]] getNet]
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-    puts "eco_route: attempt $attempt, no access to $pin, wire of [$net getName] removed"
-  }
-}
+route_attempts $block $to_route $drc_report $::env(ROUTE_ECO_ATTEMPTS) eco_route
 if { ![design_is_routed] } {
   error "eco_route: design has unrouted nets"
 }
-
-if { ![file exists $drc_report] } {
-  error "eco_route: no marker report $drc_report"
-}
-set handle [open $drc_report]
-puts "eco_route: router markers [regexp -all {violation type:} [read $handle]] after this stage"
-close $handle
+puts "eco_route: router markers [lindex [marker_nets $drc_report] 0] after this stage"
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 write_verilog $::env(RESULTS_DIR)/5_2_route.v
