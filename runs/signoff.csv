@@ -2,16 +2,16 @@ name,figure,value
 sumbing_mc,bench_compound16_cycles,184
 sumbing_mc,bench_cycles,11166
 sumbing_mc,bench_first_beat_latency,24
-sumbing_mc,cell_area_um2,11697.8
+sumbing_mc,cell_area_um2,11743.8
 sumbing_mc,core_area_um2,40547.4
 sumbing_mc,die_area_um2,42323.8
 sumbing_mc,excepted_endpoints,952
 sumbing_mc,exceptions,28
-sumbing_mc,hold_slack_ns,-0.004491
+sumbing_mc,hold_slack_ns,0.005197
 sumbing_mc,max_delays_ns,14.8417
 sumbing_mc,period_ns,0.84175
-sumbing_mc,power_mw,118.035
-sumbing_mc,setup_slack_ns,0.01118
+sumbing_mc,power_mw,118.119
+sumbing_mc,setup_slack_ns,0.010845
 sumbing_mc,synth_cells,77412
 sumbing_mc,timed_endpoints,42868
-sumbing_mc,wire_length_um,453967
+sumbing_mc,wire_length_um,462644
