@@ -37,9 +37,11 @@ r11   r11-grid-margins-scan-      236f893     GDS,       +10.4        0       +9
       order.rst                               sign-off
 r12   r12-fast-corner-slew-eco-   bd4bfa3     GDS,       -13.2        -0.197  +8.4      0      0         11,695
       room.rst                                sign-off
+r13   r13-clean-base.rst          c44a2ea     GDS,       +10.8        0       +5.2      0      0         11,744
+                                              sign-off
 ====  ==========================  ==========  =========  ===========  ======  ========  =====  ========  ==========
 
-For runs r08, r10, r11 and r12 the figures are the ``signoff`` command's, with
+For runs r08 and r10 to r13 the figures are the ``signoff`` command's, with
 extracted parasitics: setup at SS, hold at FF, and the DRC markers of the
 kit's deck outside the classes that stock blocks also break. Run r10 used
 run r09's database up to the clock tree and the flow of commit 9f02e11
