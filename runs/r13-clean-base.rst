@@ -113,6 +113,18 @@ The worst hold path at FF is a scan shift path, from
 ``u_cache/u_desc_in/right_full[6]`` to the scan input of
 ``u_datapath/u_predbuf/strip[13]``, at +5.2 ps.
 
+With the pending rows removed (commit c9ce0ef), ``signoff run
+signoff/sumbing_mc.toml --release`` on the same build folder gave:
+
+::
+
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS sumbing_mc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The clone had no locked limits beside it, so the lock check was not
+applicable there. ``signoff lock`` in the project's own checkout passes
+(2 locked files, none changed).
+
 4 Own checks
 ============
 

@@ -26,7 +26,8 @@ gds   = "build/flow/results/asap7/sumbing_mc/eco/6_final.gds"
 # arbiter's cells. Buffers and gate copies outside the arbiter that the
 # patch leaves without loads are removed as well. Their names follow from
 # the base run, so the list below is the removed lines of the stage's
-# eco_cells.txt on run r13's database.
+# eco_cells.txt on run r13's database. The stage's threshold-voltage swaps
+# keep each cell's place, so they need no entry here.
 [frozen]
 start  = "build/flow/results/asap7/sumbing_mc/base/6_final.odb"
 keep   = ["placement", "clock_tree", "pins", "outline"]
