@@ -116,7 +116,8 @@ specification unless the interface document is named.
      - The project's skew and insertion check over every flop and macro
        clock pin, one corner a session. After the tree in run r05: 45.8 ps
        at SS and 41.5 ps at FF, with the SRAM pins within the flops'
-       spread. After routing it has not yet run.
+       spread. After routing in run r13: 54.7 ps at SS and 48.8 ps at FF,
+       with insertion at most 259.9 ps.
    * - R9
      - The IR limit was taken at 0.70 V. At SS, 0.63 V, 3% is 18.9 mV and
        the currents are 11% higher, so a grid sized to 21 mV reads 3.7%.
@@ -293,14 +294,16 @@ lock,design,bench`` at commit b8d8eeb.
        them in the RTL. The ECO stage rebuilds all loads of the old
        ``held[0]`` net from the new grant.
      - The twelve bench runs of the ECO revision's sign-off pass, with every
-       beat delivered and ``compound16_cycles`` at 184. On run r10's
-       routed database the new grant's paths were estimated at about
-       190 ps longer than the base revision's (run r11's record, section
-       4), and ``make eco`` placed the patch there with 127 cells added and
-       none resized or moved; its timing report on placement estimates
-       reads -70.7 ps at the fill queue and -62.2 ps in ``mc_sched``. The
-       routed ECO database and the equivalence check of the ECO revision's
-       sign-off are not yet run.
+       beat delivered and ``compound16_cycles`` at 184. The base revision's
+       flow keeps 300 ps of room on the paths from the fill queue to the
+       row queue's ready flags (constraints document, Flow constraints).
+       Run r14 made the ECO on run r13's routed database with 138 cells
+       added, 3 resized and none moved (limit 300). Its timing report of the
+       new grant's fan-out at SS on extracted parasitics reads +24.5 ps at
+       the 1,075 fill queue endpoints, +101.9 ps in ``mc_tags``, +120.8 ps
+       in ``mc_sched`` and +96.5 ps at the bank pins, and the ECO
+       revision's sign-off proves the routed netlist equivalent to the
+       patched RTL.
    * - E4
      - The ECO needs new wire for its cells, their clock and scan
        connections and the reconnected loads of E3. The only incremental
@@ -313,9 +316,13 @@ lock,design,bench`` at commit b8d8eeb.
        free to move in legalization, every net whose pins changed loses its
        wire, and a pin named by DRT-1231 has its net's wire removed before
        the router runs again (``flow/route_eco.tcl``).
-     - The repair stage on run r10's routed database with real hold delay
-       cells, and then in the base revision's clean run, with no router
-       marker added. The ECO flow stage routes by the same method.
+     - The ECO stage of run r14 routed its 257 changed nets and the scan
+       enable nets again on run r13's database with no router marker, and
+       the ECO revision's sign-off found no routing or DRC fault. In run
+       r13 the base revision's repair stage stopped once on DRT-1231 and
+       its retry left 59 router markers that sign-off did not find on the
+       final database. Each retry now starts from clean wires (commit
+       b42be6e), which no clean run of the base revision has used yet.
    * - E5
      - The specification's bench check that ``axi_rready`` stays high from
        the third ``clk`` edge after the release of ``rst_n`` does not hold
@@ -335,10 +342,9 @@ lock,design,bench`` at commit b8d8eeb.
        breaking their balance of 673 or 674 flops.
      - low
      - One flop joins each of two chains of 673 (section 10).
-     - ``make eco`` on run r10's database put the two flops into chains 8
-       and 9, which went from 672 to 673 flops, and the scan shift
-       simulation passed on its placed netlist. The routed ECO database is
-       not yet built.
+     - In run r14 the two flops joined chains 1 and 14, which went from 672
+       to 673 flops like chain 0, and the scan shift simulation passed on
+       the ECO revision's final netlist through all sixteen chains.
 
 4 Remarks
 =========

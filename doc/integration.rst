@@ -10,23 +10,18 @@ between fill writes and window reads on the reference banks, and keeps the
 outline, pins, macros, placement, clock tree and M8 and M9 grid of the base
 revision.
 
-Every figure below is of the base revision and names the run that measured
-it. Run r12 is the latest build from an empty build folder. It took the
-frozen RTL to a routed GDS at commit bd4bfa3, and the whole ``signoff``
-command gave SIGNOFF FAIL on it for one class alone: setup at SS misses by
-13.2 ps on 31 endpoints from ``desc_valid`` into the descriptor intake.
-The block is therefore not signed off, and a later build will replace
-these figures. The views were written from run r10's database, whose
-outline, pins and grid straps differ from run r12's only in the strap
-pitch of section 4. The ECO revision has been laid out on the routed
-databases of runs r11 and r12 but not signed off, so none of its physical
-figures is final yet (section 7).
+Every figure below is of the base revision unless it says otherwise, and
+names the run that measured it. Run r13 built the base revision from an
+empty build folder at commit c44a2ea, and every check of the ``signoff``
+command passed on its GDS. The views of both revisions were written from
+run r13's database and from the ECO revision's database of run r14, which
+the ECO stage made on it (section 7).
 
 1 Outline and pins
 ==================
 
-The abstract was written from run r10's final database by ``make views``,
-with the views flow of commit 01d79e1. Table 1 gives the outline that it describes.
+The abstract was written from run r13's final database by ``make views``.
+Table 1 gives the outline that it describes.
 
 ======================  ======================================================
 item                    value
@@ -42,7 +37,7 @@ pins                    620, of which 618 signal pins, ``VDD`` and ``VSS``
 
 No core wire can cross the block, because every metal layer is obstructed
 over the whole outline. Table 2 gives the signal pins by edge, as the LEF of
-run r10 places them. Positions are pin centres, in um from the die's lower
+run r13 places them. Positions are pin centres, in um from the die's lower
 left corner.
 
 =====  =====  ===================================================  =====  ======================
@@ -87,8 +82,8 @@ edge. Each is distributed inside the block by its own H-tree, and the SRAM
 clock pins hang on the ``clk`` tree. The decoder core's shared tree balances
 the block by its insertion delay, which must stay within 350 ps at every flop
 and macro clock pin, with a skew within 80 ps. Table 4 gives the arrivals
-measured by the own checks ``insertion`` and ``skew`` on run r12's final
-SPEF (commit bd4bfa3). Arrivals are late rise arrivals from the clock pin,
+measured by the own checks ``insertion`` and ``skew`` on run r13's final
+SPEF (commit c44a2ea). Arrivals are late rise arrivals from the clock pin,
 with the 5% OCV of the ``func`` SDC and the pin driven by
 ``BUFx8_ASAP7_75t_L``.
 
@@ -97,23 +92,24 @@ item                                     ``clk`` SS       ``clk`` FF       ``reg
 =======================================  ===============  ===============  ==============  ==============
 sinks                                    10,083 flops,    10,083 flops,    88 flops        88 flops
                                          13 macro pins    13 macro pins
-earliest arrival                         204.6            126.5            61.6            37.5
-mean arrival                             224.3            142.1            62.7            38.6
-insertion delay (latest arrival)         258.9            174.1            64.0            39.9
-skew                                     54.4             47.6             2.4             2.3
-macro clock pins                         219.2 to 258.9   139.8 to 174.1
-mean flop arrival for the port budgets   207.6            132.0            57.3            35.5
-port registers from that mean            -13.1 to +22.7   -9.5 to +21.5    -1.0 to +1.2    -1.0 to +1.1
+earliest arrival                         205.2            126.8            62.2            38.0
+mean arrival                             224.8            143.3            63.2            39.0
+insertion delay (latest arrival)         259.9            175.7            64.7            40.5
+skew                                     54.7             48.8             2.5             2.5
+macro clock pins                         224.8 to 259.9   143.5 to 175.3
+mean flop arrival for the port budgets   208.0            133.0            57.8            35.8
+port registers from that mean            -16.1 to +27.9   -12.8 to +28.5   -0.9 to +1.3    -0.9 to +1.3
 =======================================  ===============  ===============  ==============  ==============
 
 All figures are in ps. SS is 0.63 V and 100 °C, and FF is 0.77 V and 0 °C.
-The latest sinks are SRAM clock pins (``u_bank4`` at 258.9 ps at SS). The
+The latest sink at SS is an SRAM clock pin (``u_bank5`` at 259.9 ps), and
+at FF a flop of the prediction buffer (175.7 ps). The
 mean flop arrival is the average of each flop's early and late arrival. Port
 registers must stay within 42 ps of it on ``clk`` and 200 ps on ``reg_clk``.
 
 The port budgets of the specification, section 2, count from the mean clock
 arrival at the block's registers. A neighbour gets its whole budget when its
-own registers are clocked at that mean, that is 207.6 ps (SS) and 132.0 ps
+own registers are clocked at that mean, that is 208.0 ps (SS) and 133.0 ps
 (FF) after ``clk`` reaches this block's pin. The Liberty models carry the
 insertion delay in their arcs, so a timing run of the core with the models
 sets no latency on the block's clock pins.
@@ -173,9 +169,7 @@ The block's supply pins are its M9 straps. They run vertically over the
 height of the core, and the core's grid lands on them. Below them, the
 standard-cell rails on M1 and M2 reach M9 through via stacks, and the macros
 reach it through M5 and M8 straps of their own. Table 6 gives the straps as
-the flow sets them from commit fa24c01 on, read from run r11's floorplan
-database and unchanged in run r12. Run r10's straps were 10.0 um apart for
-each net (23 VDD and 24 VSS), and its LEF is of that grid.
+the flow sets them from commit fa24c01 on, as run r13's LEF gives them.
 
 =========================  ===================================================
 item                       value
@@ -196,27 +190,26 @@ length                     from y 2.12 to 176.62 um
 The static drop is limited to 3% a rail at SS, 18.9 mV at 0.63 V. The drops
 of the core's grid and of this block add, so the limit is shared between the
 two levels. The block was judged against the whole 3%, with ideal supplies
-at its M9 straps. Table 7 gives what it took in run r12 (``signoff`` check
-``ir``, commit bd4bfa3) and what is left for the core level from its supply
+at its M9 straps. Table 7 gives what it took in run r13 (``signoff`` check
+``ir``, commit c44a2ea) and what is left for the core level from its supply
 down to those straps.
 
 ====  ===============  ========================================  =================
-rail  block, run r12   worst point                               left for the core
+rail  block, run r13   worst point                               left for the core
 ====  ===============  ========================================  =================
 VDD   6.3 mV (1.00%)   ``u_bank5`` macro at (110.00, 142.13) um  12.6 mV (2.00%)
-VSS   7.2 mV (1.14%)   ``clkbuf_7_65__f_clk`` at (190.30,        11.7 mV (1.86%)
-                       68.58) um
+VSS   6.3 mV (1.00%)   ``clkbuf_sram_8`` at (190.62, 84.24) um   12.6 mV (2.00%)
 ====  ===============  ========================================  =================
 
-The block thus uses 33% of the VDD budget and 38% of the VSS budget. Run
-r10's grid, with via stacks as wide as the straps and straps 10 um apart,
-took 10.2 mV on VDD and 7.0 mV on VSS.
+The block thus uses a third of each rail's budget. Run r10's grid, with
+via stacks as wide as the straps and straps 10 um apart, took 10.2 mV on
+VDD and 7.0 mV on VSS.
 
 4.3 Power
 ---------
 
 Table 8 gives the power at SS from the ``signoff`` check ``power`` of run
-r12 (commit bd4bfa3). Activity comes from the testbench's ``workload`` run
+r13 (commit c44a2ea). Activity comes from the testbench's ``workload`` run
 (16x16 compound luma blocks on cache hits, ``clk`` at 1,188 MHz) without
 cell delays, so glitch power is left out.
 
@@ -270,31 +263,31 @@ through an SRAM, because every port is registered at its edge.
 
 The read-back compares each view with the database and with flat timing of
 the netlist and its SPEF in OpenSTA under the same SDC. Table 10 gives its
-items and their outcome on those views of run r10, where all 27 items
-passed.
+items and their outcome on the base revision's views of run r13, where all
+27 items passed.
 
 =====================================  ==================================  ===========================
-item                                   required                            run r10, worst at SS and FF
+item                                   required                            run r13, worst at SS and FF
 =====================================  ==================================  ===========================
 GDS and netlist                        identical to the database's files   identical
 SPEF                                   one extraction for both corners     one
-LEF pins                               names, directions, layers, shapes   620 pins, 665 shapes
+LEF pins                               names, directions, layers, shapes   620 pins, 711 shapes
                                        and edges as in the database
-LEF supply pins                        on M9                               23 VDD and 24 VSS straps
+LEF supply pins                        on M9                               46 VDD and 47 VSS straps
 LEF obstructions                       every occupied layer                13 layers
 setup and hold                         within 0.05 ps of flat timing       0.001 ps
 clock-to-output and combinational      within 0.05 ps of flat timing       0.001 ps
 at the block's own load
-clock-to-output at the SDC's loads     within 15 ps of flat timing         8.3 and 12.0 ps short
-combinational at the SDC's loads       within 15 ps of flat timing         3.4 and 3.5 ps short
+clock-to-output at the SDC's loads     within 15 ps of flat timing         12.2 and 13.8 ps short
+combinational at the SDC's loads       within 15 ps of flat timing         4.0 and 5.1 ps short
 =====================================  ==================================  ===========================
 
 The models add the core's load at the driving cell, so they miss the delay
 of that load through the block's own wire to the pin. The difference is
 largest on the AXI address outputs (``axi_araddr[39]``), whose port wires
 carry 8 to 15 fF and see 10 fF. A core timing run with the models must
-therefore allow up to 8.3 ps at SS and 12.0 ps at FF on the outputs at these
-loads, or time the block flat from its netlist and SPEF.
+therefore allow up to 12.2 ps at SS and 13.8 ps at FF on the outputs at
+these loads, or time the block flat from its netlist and SPEF.
 
 6 Scan and test modes
 =====================
@@ -308,7 +301,7 @@ has stopped both clocks, and ``test_mode`` is static.
 Every flop is an ASAP7 scan flop on one of 16 chains from ``scan_in[n]`` to
 ``scan_out[n]``, except the two flops of each reset synchroniser. No chain
 mixes the two clock domains. Table 11 gives the chains with their lengths
-in run r12, from the scan shift simulation on its final netlist, which
+in run r13, from the scan shift simulation on its final netlist, which
 passed every chain with no mismatch.
 
 =========  ===========  ============  ===============  ===========  ===========
@@ -365,30 +358,37 @@ its length by one, and with it whether its output is inverted.
 
 The ECO revision is placed into the routed database of the base revision.
 Outline, pins, macros, placement, clock tree and the layers from V7 to M9
-are frozen, and every cell that it adds is named ``eco_``. In run r12 the
-paths from the fill queue through ``mc_bank_arb`` into the SRAM enables and
-addresses had +128.9 ps of setup slack on the flow's extraction, above the
-60 ps that the change needs.
+are frozen, and every cell that it adds is named ``eco_``.
 
 7.1 Figures of the ECO revision
 -------------------------------
 
-The ECO revision has been laid out on the routed databases of runs r11 and
-r12, but not signed off, so no figure of sections 1 to 6 is final for it.
-Table 13 gives what its final run will measure and the check that measures
-it.
+Run r14 made the ECO revision on run r13's routed database, and its whole
+``signoff`` run gave SIGNOFF PASS. Its outline, pins, grid, clock arrivals
+and views are those of sections 1, 2, 4 and 5 to within the figures of
+Table 13, so the core can take either revision with the same floorplan
+and clock balance.
 
-=========================================  ============================================
-figure                                     measured by
-=========================================  ============================================
-setup and hold at SS and FF, port skew     ``signoff run signoff/sumbing_mc_eco.toml``
-slack into the SRAM enables and addresses  the same run's timing reports
-frozen outline, pins, tree and grid        the same run's ``frozen`` check
-static drop and power                      the same run's ``ir`` and ``power`` checks
-insertion delay and skew                   own checks ``insertion`` and ``skew``
-chain lengths and shift                    scan shift simulation on its final netlist
-abstract, models and read-back             ``make views`` on its final database
-=========================================  ============================================
+=========================================  ======================  ======================
+figure                                     base, run r13           ECO, run r14
+=========================================  ======================  ======================
+setup at SS                                +10.8 ps                +10.5 ps
+hold at SS / FF                            +24.8 / +5.2 ps         +24.8 / +5.2 ps
+insertion delay at SS / FF                 259.9 / 175.7 ps        259.8 / 175.7 ps
+skew at SS / FF                            54.7 / 48.8 ps          54.6 / 48.8 ps
+mean flop arrival at SS / FF               208.0 / 133.0 ps        208.0 / 133.0 ps
+static drop, VDD / VSS                     6.27 / 6.28 mV          6.27 / 6.28 mV
+power at SS                                118.1 mW                118.1 mW
+scan chains at 673 flops                   chain 0                 chains 0, 1 and 14
+Liberty clock-to-output at the SDC's       12.2 / 13.8 ps short    12.2 / 13.8 ps short
+loads, SS / FF
+cells added or resized against the base    none                    141 of 300
+=========================================  ======================  ======================
+
+The new grant's paths, from the row queue through the arbiter to the fill
+queue's enables, the tag array and the row queue's ready flags, have at
+least +24.5 ps at SS in the ECO revision, and the SRAM enables and
+addresses +96.5 ps.
 
 8 Estimates
 ===========
