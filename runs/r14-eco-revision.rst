@@ -83,7 +83,8 @@ are the tightest group.
 The first ``signoff`` run failed its frozen check on one item: the
 configuration named the three swapped cells under ``except``, and the
 check, which holds places and not cell types, reported names that match
-no change. The list was corrected and the whole run repeated:
+no change. The list was corrected (commit a7841d3) and the whole run
+repeated:
 
 ::
 
