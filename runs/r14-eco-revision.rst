@@ -115,6 +115,14 @@ router markers, DRC markers    0, 0              0, 0
 The worst setup path of the ECO revision is the base revision's, from the
 window's ``read_tag`` flop into ``fifo_row[0][33]``.
 
+With those figures recorded, ``signoff run signoff/sumbing_mc_eco.toml
+--release`` on the same build gave:
+
+::
+
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS sumbing_mc_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
 4 Own checks
 ============
 
