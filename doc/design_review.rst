@@ -116,8 +116,8 @@ specification unless the interface document is named.
      - The project's skew and insertion check over every flop and macro
        clock pin, one corner a session. After the tree in run r05: 45.8 ps
        at SS and 41.5 ps at FF, with the SRAM pins within the flops'
-       spread. After routing in run r13: 54.7 ps at SS and 48.8 ps at FF,
-       with insertion at most 259.9 ps.
+       spread. After routing in runs r13 and r15: 54.7 ps at SS and
+       48.8 ps at FF, with insertion at most 259.9 ps.
    * - R9
      - The IR limit was taken at 0.70 V. At SS, 0.63 V, 3% is 18.9 mV and
        the currents are 11% higher, so a grid sized to 21 mV reads 3.7%.
@@ -297,11 +297,11 @@ lock,design,bench`` at commit b8d8eeb.
        beat delivered and ``compound16_cycles`` at 184. The base revision's
        flow keeps 300 ps of room on the paths from the fill queue to the
        row queue's ready flags (constraints document, Flow constraints).
-       Run r14 made the ECO on run r13's routed database with 138 cells
+       Run r15 made the ECO on its own routed base database with 138 cells
        added, 3 resized and none moved (limit 300). Its timing report of the
-       new grant's fan-out at SS on extracted parasitics reads +24.5 ps at
-       the 1,075 fill queue endpoints, +101.9 ps in ``mc_tags``, +120.8 ps
-       in ``mc_sched`` and +96.5 ps at the bank pins, and the ECO
+       new grant's fan-out at SS on extracted parasitics reads +23.9 ps at
+       the 1,075 fill queue endpoints, +102.8 ps in ``mc_tags``, +120.1 ps
+       in ``mc_sched`` and +99.3 ps at the bank pins, and the ECO
        revision's sign-off proves the routed netlist equivalent to the
        patched RTL.
    * - E4
@@ -316,13 +316,15 @@ lock,design,bench`` at commit b8d8eeb.
        free to move in legalization, every net whose pins changed loses its
        wire, and a pin named by DRT-1231 has its net's wire removed before
        the router runs again (``flow/route_eco.tcl``).
-     - The ECO stage of run r14 routed its 257 changed nets and the scan
-       enable nets again on run r13's database with no router marker, and
-       the ECO revision's sign-off found no routing or DRC fault. In run
-       r13 the base revision's repair stage stopped once on DRT-1231 and
-       its retry left 59 router markers that sign-off did not find on the
-       final database. Each retry now starts from clean wires (commit
-       b42be6e), which no clean run of the base revision has used yet.
+     - The ECO stage of runs r14 and r15 routed its 257 changed nets and
+       the scan enable nets again on the base database with no router
+       marker, and the ECO revision's sign-off found no routing or DRC
+       fault. In runs r13 and r15 the base revision's repair stage, which
+       adds four slew buffers, stopped once on DRT-1231 and its later
+       attempts each kept the same 59 router markers. No shapes of two nets
+       overlap at any of their nine shorts in the final database, and
+       sign-off's routing check, LVS and DRC passed, so they are taken as
+       stale entries of the router's report (run r15's record).
    * - E5
      - The specification's bench check that ``axi_rready`` stays high from
        the third ``clk`` edge after the release of ``rst_n`` does not hold
@@ -342,7 +344,7 @@ lock,design,bench`` at commit b8d8eeb.
        breaking their balance of 673 or 674 flops.
      - low
      - One flop joins each of two chains of 673 (section 10).
-     - In run r14 the two flops joined chains 1 and 14, which went from 672
+     - In runs r14 and r15 the two flops joined chains 1 and 14, which went from 672
        to 673 flops like chain 0, and the scan shift simulation passed on
        the ECO revision's final netlist through all sixteen chains.
 

@@ -11,16 +11,16 @@ outline, pins, macros, placement, clock tree and M8 and M9 grid of the base
 revision.
 
 Every figure below is of the base revision unless it says otherwise, and
-names the run that measured it. Run r13 built the base revision from an
-empty build folder at commit c44a2ea, and every check of the ``signoff``
-command passed on its GDS. The views of both revisions were written from
-run r13's database and from the ECO revision's database of run r14, which
-the ECO stage made on it (section 7).
+names the run that measured it. Run r15, one ``make signoff`` from an
+empty build folder at commit f4a35a3 (release 1.0), built the base
+revision and made the ECO revision on its routed database (section 7),
+and every check of the ``signoff`` command passed on each GDS. The views
+of both revisions were written from run r15's databases.
 
 1 Outline and pins
 ==================
 
-The abstract was written from run r13's final database by ``make views``.
+The abstract was written from run r15's final database by ``make views``.
 Table 1 gives the outline that it describes.
 
 ======================  ======================================================
@@ -37,7 +37,7 @@ pins                    620, of which 618 signal pins, ``VDD`` and ``VSS``
 
 No core wire can cross the block, because every metal layer is obstructed
 over the whole outline. Table 2 gives the signal pins by edge, as the LEF of
-run r13 places them. Positions are pin centres, in um from the die's lower
+run r15 places them. Positions are pin centres, in um from the die's lower
 left corner.
 
 =====  =====  ===================================================  =====  ======================
@@ -82,8 +82,8 @@ edge. Each is distributed inside the block by its own H-tree, and the SRAM
 clock pins hang on the ``clk`` tree. The decoder core's shared tree balances
 the block by its insertion delay, which must stay within 350 ps at every flop
 and macro clock pin, with a skew within 80 ps. Table 4 gives the arrivals
-measured by the own checks ``insertion`` and ``skew`` on run r13's final
-SPEF (commit c44a2ea). Arrivals are late rise arrivals from the clock pin,
+measured by the own checks ``insertion`` and ``skew`` on run r15's final
+SPEF (commit f4a35a3). Arrivals are late rise arrivals from the clock pin,
 with the 5% OCV of the ``func`` SDC and the pin driven by
 ``BUFx8_ASAP7_75t_L``.
 
@@ -169,7 +169,7 @@ The block's supply pins are its M9 straps. They run vertically over the
 height of the core, and the core's grid lands on them. Below them, the
 standard-cell rails on M1 and M2 reach M9 through via stacks, and the macros
 reach it through M5 and M8 straps of their own. Table 6 gives the straps as
-the flow sets them from commit fa24c01 on, as run r13's LEF gives them.
+the flow sets them from commit fa24c01 on, as run r15's LEF gives them.
 
 =========================  ===================================================
 item                       value
@@ -190,12 +190,12 @@ length                     from y 2.12 to 176.62 um
 The static drop is limited to 3% a rail at SS, 18.9 mV at 0.63 V. The drops
 of the core's grid and of this block add, so the limit is shared between the
 two levels. The block was judged against the whole 3%, with ideal supplies
-at its M9 straps. Table 7 gives what it took in run r13 (``signoff`` check
-``ir``, commit c44a2ea) and what is left for the core level from its supply
+at its M9 straps. Table 7 gives what it took in run r15 (``signoff`` check
+``ir``, commit f4a35a3) and what is left for the core level from its supply
 down to those straps.
 
 ====  ===============  ========================================  =================
-rail  block, run r13   worst point                               left for the core
+rail  block, run r15   worst point                               left for the core
 ====  ===============  ========================================  =================
 VDD   6.3 mV (1.00%)   ``u_bank5`` macro at (110.00, 142.13) um  12.6 mV (2.00%)
 VSS   6.3 mV (1.00%)   ``clkbuf_sram_8`` at (190.62, 84.24) um   12.6 mV (2.00%)
@@ -209,7 +209,7 @@ VDD and 7.0 mV on VSS.
 ---------
 
 Table 8 gives the power at SS from the ``signoff`` check ``power`` of run
-r13 (commit c44a2ea). Activity comes from the testbench's ``workload`` run
+r15 (commit f4a35a3). Activity comes from the testbench's ``workload`` run
 (16x16 compound luma blocks on cache hits, ``clk`` at 1,188 MHz) without
 cell delays, so glitch power is left out.
 
@@ -263,11 +263,11 @@ through an SRAM, because every port is registered at its edge.
 
 The read-back compares each view with the database and with flat timing of
 the netlist and its SPEF in OpenSTA under the same SDC. Table 10 gives its
-items and their outcome on the base revision's views of run r13, where all
+items and their outcome on the base revision's views of run r15, where all
 27 items passed.
 
 =====================================  ==================================  ===========================
-item                                   required                            run r13, worst at SS and FF
+item                                   required                            run r15, worst at SS and FF
 =====================================  ==================================  ===========================
 GDS and netlist                        identical to the database's files   identical
 SPEF                                   one extraction for both corners     one
@@ -301,7 +301,7 @@ has stopped both clocks, and ``test_mode`` is static.
 Every flop is an ASAP7 scan flop on one of 16 chains from ``scan_in[n]`` to
 ``scan_out[n]``, except the two flops of each reset synchroniser. No chain
 mixes the two clock domains. Table 11 gives the chains with their lengths
-in run r13, from the scan shift simulation on its final netlist, which
+in run r15, from the scan shift simulation on its final netlist, which
 passed every chain with no mismatch.
 
 =========  ===========  ============  ===============  ===========  ===========
@@ -363,19 +363,19 @@ are frozen, and every cell that it adds is named ``eco_``.
 7.1 Figures of the ECO revision
 -------------------------------
 
-Run r14 made the ECO revision on run r13's routed database, and its whole
-``signoff`` run gave SIGNOFF PASS. Its outline, pins, grid, clock arrivals
-and views are those of sections 1, 2, 4 and 5 to within the figures of
-Table 13, so the core can take either revision with the same floorplan
-and clock balance.
+Run r15 made the ECO revision on its own routed base database, and its
+whole ``signoff`` run gave SIGNOFF PASS. Its outline, pins, grid, clock
+arrivals and views are those of sections 1, 2, 4 and 5 to within the
+figures of Table 13, so the core can take either revision with the same
+floorplan and clock balance.
 
 =========================================  ======================  ======================
-figure                                     base, run r13           ECO, run r14
+figure                                     base, run r15           ECO, run r15
 =========================================  ======================  ======================
-setup at SS                                +10.8 ps                +10.5 ps
-hold at SS / FF                            +24.8 / +5.2 ps         +24.8 / +5.2 ps
-insertion delay at SS / FF                 259.9 / 175.7 ps        259.8 / 175.7 ps
-skew at SS / FF                            54.7 / 48.8 ps          54.6 / 48.8 ps
+setup at SS                                +10.5 ps                +10.1 ps
+hold at SS / FF                            +24.8 / +5.2 ps         +24.7 / +5.2 ps
+insertion delay at SS / FF                 259.9 / 175.7 ps        259.9 / 175.7 ps
+skew at SS / FF                            54.7 / 48.8 ps          54.7 / 48.8 ps
 mean flop arrival at SS / FF               208.0 / 133.0 ps        208.0 / 133.0 ps
 static drop, VDD / VSS                     6.27 / 6.28 mV          6.27 / 6.28 mV
 power at SS                                118.1 mW                118.1 mW
@@ -387,8 +387,8 @@ cells added or resized against the base    none                    141 of 300
 
 The new grant's paths, from the row queue through the arbiter to the fill
 queue's enables, the tag array and the row queue's ready flags, have at
-least +24.5 ps at SS in the ECO revision, and the SRAM enables and
-addresses +96.5 ps.
+least +23.9 ps at SS in the ECO revision, and the SRAM enables and
+addresses +99.3 ps.
 
 8 Estimates
 ===========

@@ -41,13 +41,19 @@ r13   r13-clean-base.rst          c44a2ea     GDS,       +10.8        0       +5
                                               sign-off
 r14   r14-eco-revision.rst        b42be6e     ECO, GDS,  +10.5        0       +5.2      0      0         11,747
                                   (ECO)       sign-off
+r15   r15-release.rst             f4a35a3     GDS,       +10.5        0       +5.2      0      0         11,744
+                                              sign-off
+r15   r15-release.rst             f4a35a3     ECO, GDS,  +10.1        0       +5.2      0      0         11,747
+                                  (ECO)       sign-off
 ====  ==========================  ==========  =========  ===========  ======  ========  =====  ========  ==========
 
-For runs r08 and r10 to r14 the figures are the ``signoff`` command's, with
+For runs r08 and r10 to r15 the figures are the ``signoff`` command's, with
 extracted parasitics: setup at SS, hold at FF, and the DRC markers of the
 kit's deck outside the classes that stock blocks also break. Run r10 used
 run r09's database up to the clock tree and the flow of commit 9f02e11
 after it. Run r14 is the ECO revision, made on run r13's routed database.
+Run r15 built both revisions in one ``make signoff`` from an empty build
+folder, and its commit is release 1.0.
 
 The RTL is frozen at commit af427ab (md5 of the concatenated ``rtl/*.sv``
 8213c10d). Every later change to ``rtl/`` names, in its commit message,
