@@ -140,6 +140,7 @@ address            name                   access  fields
 0x0004             ``CONFIG``             RO      [3:0] ``LANES``
 0x0008             ``CONTROL``            WO      [0] invalidate the whole cache
 0x000C             ``STATUS``             RW1C    [0] AXI error, sticky; [1] idle, RO
+                                                  [2] ``fill_first``, RW, metal-only revision
 0x0010             ``LUMA_SIZE``          RW      [12:0] width W, [28:16] height H
 0x0014             ``PITCH``              RW      [9:0] luma tiles a row, [25:16] chroma
 0x0018             ``BLOCKS``             RO      blocks sent, wraps
@@ -156,7 +157,8 @@ address            name                   access  fields
 Chroma plane sizes are ``(W + 1) >> 1`` by ``(H + 1) >> 1``. Every register
 resets to 0, so ``STATUS`` reads 0x2 once the core is idle after a reset.
 Unused bits read 0, ``CONTROL`` reads 0, and writes to read-only registers
-are ignored.
+are ignored. ``STATUS`` bit 2 exists only in the metal-only revision
+(section 9.1). In the base and ECO revisions it reads 0 and ignores writes.
 
 ``STATUS`` bit 1 reads 1 when the core is idle. The core is idle when all
 of the following hold:
@@ -228,7 +230,9 @@ In the base revision a fill write wins every bank conflict, so the fill
 queue never holds more than one beat and ``axi_rready`` stays high whenever
 the core is out of reset. It is low while ``rst_n`` is asserted and in the
 first cycle after the core leaves reset. In the ECO revision it can also
-fall for a cycle while the core runs, as section 9 gives.
+fall for a cycle while the core runs, as section 9 gives, and in the
+metal-only revision it can do so while ``STATUS`` bit 2 is clear or has
+just been set (section 9.1).
 
 At most four fills are outstanding (section 6). The scheduler stops looking
 up tiles while its request queue is nearly full, so a long ``axi_arready``
@@ -339,8 +343,22 @@ meet on one address or resource inside the block.
    * - Fill write and window read on one reference bank, in one cycle
      - Base revision: the fill write goes first and the whole window row
        waits one cycle. ECO revision: the read goes first, as section 9
-       gives.
-     - latency only, and ``axi_rready`` in the ECO revision (section 9)
+       gives. Metal-only revision: as the ECO revision while ``STATUS``
+       bit 2 is clear, and as the base revision while it is set
+       (section 9.1).
+     - latency only, and ``axi_rready`` in the ECO and metal-only
+       revisions (section 9)
+   * - A write to ``STATUS`` and a bank conflict, in one cycle (metal-only
+       revision)
+     - A conflict in the cycle that ends with the edge loading bit 2 is
+       decided by its old value, and every later conflict by the new
+       value. A beat or row that waits keeps its place and is requested
+       again in the next cycle.
+     - latency only, and ``axi_rready`` (section 9.1)
+   * - A write to ``STATUS`` and blocks in flight or fills outstanding
+     - The write does not drain the core. It is performed when the core
+       takes it, and the blocks go on with their fills and reads.
+     - ``reg_ack`` as in Table 5, ``desc_ready`` not held
    * - Last fill beat of a line and a window row that needs the line
      - The line becomes valid at the edge that writes its eighth beat into
        the banks, and the row is read after that edge.
@@ -378,6 +396,11 @@ meet on one address or resource inside the block.
        one cycle
      - The bit stays set.
      - ``STATUS`` reads 1 in bit 0
+   * - An AXI error being recorded and a write to ``STATUS`` that changes
+       bit 2, in one cycle (metal-only revision)
+     - Bit 0 is set, whatever the write gives for it, and bit 2 takes the
+       written value.
+     - ``STATUS`` reads 1 in bit 0 and the written bit 2
    * - A read of ``BLOCKS``, ``HITS`` or ``MISSES`` and a count, in one cycle
      - The order is free. The read returns the count before or after it.
      - either value
@@ -554,3 +577,115 @@ place of the base revision's ``axi_rready`` high from the third edge after
 the release of ``rst_n``. It also guarantees that every beat taken at the
 port is written into its line exactly once and in order, and that the fill
 queue never receives a beat while its four entries are full.
+
+9.1 Metal-only revision
+-----------------------
+
+The metal-only revision is the ECO revision with one register bit added,
+``STATUS`` bit 2 (``fill_first``), which brings back the base revision's
+arbitration without a new base layer mask. The bit is a core register in
+the ``clk`` domain and ``rst_n`` clears it. While it is clear, every rule of
+section 9 holds as written. While it is set, the fill write wins every bank
+conflict and the window row waits one cycle, as in the base revision. The
+ports of section 1 are unchanged. Table 11 gives the outcome in each cycle, by the value of the bit in that
+cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - case
+     - fill beat
+     - window row
+   * - no shared bank, or the row still waits for its lines
+     - written
+     - read, if its lines are valid
+   * - shared bank, bit 2 clear
+     - as Table 10
+     - as Table 10
+   * - shared bank, bit 2 set
+     - written
+     - waits one cycle
+
+Bit 2 joins the forcing condition of Table 10, so while it is set no valid
+beat is refused. The refusal count then never rises. A count left by
+a beat refused in the cycle before the bit took effect clears in the bit's
+first cycle, when that beat is written, and stays 0 until the bit is
+cleared. The ECO revision's simulation assertion, which stops on a valid
+beat refused while no read is granted, holds for either value.
+
+A write to ``STATUS`` always loads bit 2 from ``reg_wdata`` bit 2, and
+clears bit 0 only when ``reg_wdata`` bit 0 is 1. Bit 1 stays read-only. The
+write does not drain the core, unlike one to ``LUMA_SIZE``, ``PITCH`` or a
+slot register (section 4), so it is acknowledged as Table 5 gives while
+blocks run. The bit is loaded at the ``clk`` edge after the one that raises
+the core's acknowledge, and so holds the new value before ``reg_ack``
+rises. A conflict in the cycle that ends with that edge is decided by the
+old value, and every later conflict by the new one. Reads return the bit
+in bit 2. ``STATUS`` reads 0x2 once the core is idle after a reset, because
+the bit resets to 0, and 0x6 once it is idle with the bit set. ``rst_n``
+clears the bit as it clears every other register (section 8), and
+``reg_rst_n`` alone leaves it unchanged.
+
+Software changes the bit by a read-modify-write. It reads ``STATUS``,
+changes bit 2, and writes the word back with bit 0 written as 0, unless the
+AXI error is meant to be cleared. Bit 0 written back as read would clear
+an error recorded before the read. A write that is meant only to clear the
+AXI error must carry the current value of bit 2, because every write to
+``STATUS`` loads it.
+
+The bit can be changed in any cycle while traffic runs, and no fill beat or
+window read is lost, repeated or reordered. The arbiter's grants are
+combinational from the bit, the head beat, the head row and the two counts
+in the cycle of the request, and the fill queue, the row queue and the bank
+enables all act on the same grants in that cycle. A refused beat or row
+stays at the head of its queue and is requested again in the next cycle.
+The bit changes only at a ``clk`` edge, so a change decides only who wins
+the conflicts that follow it. A beat is refused only while the bit is
+clear, and section 9's argument then holds unchanged, so for any sequence
+of values the fill queue holds at most two beats and the refusal count
+never passes 1.
+
+``axi_rready`` keeps the rule of section 9. It is low in a cycle only when
+a beat was refused two cycles before, because a cycle with no refusal
+cannot leave two beats queued with a third in capture while ``axi_rready``
+is high. It is therefore high from the third ``clk`` cycle after the edge
+that sets the bit, for as long as the bit stays set. When the bit is set
+by a write acknowledged before the first descriptor after the release of
+``rst_n``, the descriptor, AXI and prediction ports behave exactly as in
+the base revision, cycle for cycle.
+
+The change is made in metal with spare cells. The bit is the spare scan
+flop beside ``mc_bank_arb``, clocked by ``clk``. It has no asynchronous
+reset, so its reset is synchronous and is formed in its data input like
+that of the other core registers. Table 12 gives the cells, eleven gates
+and the flop.
+
+==========  =====  ===========================================================
+cell        count  function
+==========  =====  ===========================================================
+scan flop   1      ``fill_first``, clocked by ``clk``, output inverted
+OR2         1      write strobe or page select, both active low
+NOR2        1      ``STATUS`` write, from the OR2 and the word select
+NOR2        1      ``STATUS`` read, from the page and word selects
+AO22        1      bit into read data bit 2 under the ``STATUS`` read, with
+                   the old read data bit 2 on both inputs of the second pair
+inverter    1      the bit, from the flop's inverted output
+inverter    1      ``STATUS`` write, inverted
+AO22        1      hold, or load from write data bit 2
+NAND2       1      synchronous reset, with ``rst_n``
+inverter    1      synchronous reset, output to the flop
+NOR2        1      refusal count at 3, from the count flops' inverted outputs
+NOR2        1      forcing term, inverted, from that NOR2 and the bit
+==========  =====  ===========================================================
+
+The write strobe, the page select and the word select are the inputs of the
+clear of ``STATUS`` bit 0, all active low. The netlist has no ``STATUS``
+select of its own, so the OR2 and the two NOR2 form it. In the ECO
+revision's netlist the forcing term is not one net. Each of its four
+consumers takes the refusal count below 3 (an OR2 of the count flops'
+inverted outputs) as one input of an AND. The last two NOR2 take that input
+over, as the refusal count below 3 and the bit clear, so the bit adds no
+gate in series with the conflict or the fill count on the path to the
+grants. The old read data bit 2 is 0 whenever ``STATUS`` is selected, so
+the AO22 passes it unchanged for every other address.

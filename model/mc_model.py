@@ -82,6 +82,15 @@ SLOTS = 8
 
 ID_VALUE = 0x4D43_0100
 
+STATUS_AXI_ERROR = 0x1
+STATUS_IDLE = 0x2
+STATUS_FILL_FIRST = 0x4
+
+# Revisions. Only the metal-only revision has STATUS bit 2.
+REVISION_BASE = 0
+REVISION_ECO = 1
+REVISION_METAL = 2
+
 # readable bits of each read-write register
 RW_MASKS = {
     REG_LUMA_SIZE: 0x1FFF_1FFF,
@@ -422,9 +431,10 @@ class RangeLog:
 # ----------------------------------------------------------------------------
 
 class McModel:
-    def __init__(self, memory, lanes=4):
+    def __init__(self, memory, lanes=4, revision=REVISION_BASE):
         self.memory = memory
         self.lanes = lanes
+        self.revision = revision
         self.ranges = RangeLog()
         self.reset_core()
 
@@ -433,20 +443,27 @@ class McModel:
         self.registers = {}
         self.blocks = 0
         self.axi_error = 0
+        self.fill_first = 0
         self.luma_mask = None
 
     def write_register(self, address, data):
         address &= 0xFFFC
         data &= 0xFFFF_FFFF
         if address == REG_STATUS:
-            if data & 1:
+            if data & STATUS_AXI_ERROR:
                 self.axi_error = 0
+            if self.revision == REVISION_METAL:
+                self.fill_first = int(bool(data & STATUS_FILL_FIRST))
         elif address in RW_MASKS:
             self.registers[address] = data & RW_MASKS[address]
         elif REG_SLOT_BASE <= address < REG_SLOT_BASE + SLOTS * REG_SLOT_STRIDE:
             offset = (address - REG_SLOT_BASE) % REG_SLOT_STRIDE
             if offset < 24:
                 self.registers[address] = data & SLOT_MASKS[offset // 4]
+
+    def arbitrate(self, fill_valid, read_valid, shared, fill_count, losses):
+        return bank_grant(self.revision, fill_valid, read_valid, shared, fill_count, losses,
+                          self.fill_first)
 
     def read_register(self, address):
         """Expected read data at idle, or None where it is not predicted."""
@@ -456,7 +473,7 @@ class McModel:
         if address == REG_CONFIG:
             return self.lanes
         if address == REG_STATUS:
-            return self.axi_error | 2
+            return self.axi_error | STATUS_IDLE | (STATUS_FILL_FIRST if self.fill_first else 0)
         if address == REG_BLOCKS:
             return self.blocks & 0xFFFF_FFFF
         if address in (REG_HITS, REG_MISSES, REG_CONTROL):
@@ -659,6 +676,49 @@ class TileCacheEstimate:
                     if not self.lookup((slot, plane, tx, ty)):
                         misses += 1
         return misses
+
+
+# ----------------------------------------------------------------------------
+# Bank arbitration
+# ----------------------------------------------------------------------------
+
+LOSS_LIMIT = 3
+FORCE_LEVEL = 3
+
+
+@dataclasses.dataclass(frozen=True)
+class Grant:
+    fill: bool
+    read: bool
+    losses: int
+
+
+def bank_grant(revision, fill_valid, read_valid, shared, fill_count, losses, fill_first=0):
+    """Grants of one cycle and the refusal count after its edge.
+
+    shared is true when a bank of the head beat is among the banks that the
+    head row reads. The base revision has no refusal count and returns 0.
+    """
+    if revision == REVISION_BASE:
+        conflict = fill_valid and shared
+        return Grant(fill_valid, read_valid and not conflict, 0)
+
+    conflict = fill_valid and read_valid and shared
+    force = fill_count >= FORCE_LEVEL or losses == LOSS_LIMIT
+    if revision == REVISION_METAL and fill_first:
+        force = True
+    fill = fill_valid and (not conflict or force)
+    read = read_valid and not (conflict and force)
+    if fill:
+        losses = 0
+    elif fill_valid and losses < LOSS_LIMIT:
+        losses += 1
+    return Grant(fill, read, losses)
+
+
+def rready_next(fill_count, capture_valid, rready):
+    """axi_rready of the next cycle, as every revision registers it."""
+    return fill_count + int(capture_valid) + int(rready) <= 3
 
 
 # ----------------------------------------------------------------------------

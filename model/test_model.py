@@ -4,6 +4,7 @@
 
 import contextlib
 import io
+import itertools
 import pathlib
 import random
 import re
@@ -299,6 +300,86 @@ class OutputTest(unittest.TestCase):
         self.assertEqual((word >> 64) & 0xFFFF, 0x8000)
         self.assertEqual(mc.Descriptor.decode(word), desc)
 
+
+
+# ----------------------------------------------------------------------------
+# Revisions
+# ----------------------------------------------------------------------------
+
+ARBITER_INPUTS = list(itertools.product((False, True), (False, True), (False, True),
+                                        range(5), range(mc.LOSS_LIMIT + 1)))
+
+
+class RevisionTest(unittest.TestCase):
+    def test_status_fill_first(self):
+        model = mc.McModel(mc.Memory(), revision=mc.REVISION_METAL)
+        self.assertEqual(model.read_register(mc.REG_STATUS), 0x2)
+        model.write_register(mc.REG_STATUS, 0x4)
+        self.assertEqual(model.read_register(mc.REG_STATUS), 0x6)
+
+        # an error clear written back with bit 2 as 0 also clears the bit
+        model.axi_error = 1
+        self.assertEqual(model.read_register(mc.REG_STATUS), 0x7)
+        model.write_register(mc.REG_STATUS, 0x4)
+        self.assertEqual(model.read_register(mc.REG_STATUS), 0x7)
+        model.write_register(mc.REG_STATUS, 0x1)
+        self.assertEqual(model.read_register(mc.REG_STATUS), 0x2)
+
+        model.write_register(mc.REG_STATUS, 0xFFFF_FFFF)
+        self.assertEqual(model.read_register(mc.REG_STATUS), 0x6)
+        model.reset_core()
+        self.assertEqual(model.read_register(mc.REG_STATUS), 0x2)
+
+    def test_status_without_fill_first(self):
+        for revision in (mc.REVISION_BASE, mc.REVISION_ECO):
+            model = mc.McModel(mc.Memory(), revision=revision)
+            model.write_register(mc.REG_STATUS, 0xFFFF_FFFF)
+            self.assertEqual(model.read_register(mc.REG_STATUS), 0x2)
+            self.assertEqual(model.fill_first, 0)
+
+    def test_fill_first_clear_is_eco(self):
+        for inputs in ARBITER_INPUTS:
+            self.assertEqual(mc.bank_grant(mc.REVISION_METAL, *inputs, fill_first=0),
+                             mc.bank_grant(mc.REVISION_ECO, *inputs), inputs)
+
+    def test_fill_first_set_is_base(self):
+        for inputs in ARBITER_INPUTS:
+            fill_valid, read_valid, _, _, losses = inputs
+            grant = mc.bank_grant(mc.REVISION_METAL, *inputs, fill_first=1)
+            base = mc.bank_grant(mc.REVISION_BASE, *inputs)
+            self.assertEqual((grant.fill, grant.read), (base.fill, base.read), inputs)
+            self.assertEqual(grant.fill, fill_valid, inputs)
+            self.assertEqual(grant.losses, 0 if fill_valid else losses, inputs)
+
+    def test_refusal_needs_read(self):
+        for revision in (mc.REVISION_BASE, mc.REVISION_ECO, mc.REVISION_METAL):
+            for inputs in ARBITER_INPUTS:
+                for fill_first in (0, 1):
+                    fill_valid, read_valid = inputs[:2]
+                    grant = mc.bank_grant(revision, *inputs, fill_first=fill_first)
+                    self.assertTrue(grant.fill <= fill_valid and grant.read <= read_valid)
+                    if fill_valid and not grant.fill:
+                        self.assertTrue(grant.read, (revision, inputs, fill_first))
+                        self.assertFalse(fill_first and revision == mc.REVISION_METAL)
+
+    def test_rready_after_fill_first(self):
+        """From any queue state the arbitration allows (at most two beats),
+        with the bit set from cycle 1 and R beats in any pattern, the queue
+        stays within two beats and axi_rready is high from cycle 3."""
+        cycles = 7
+        for count, capture, rready in itertools.product(range(3), (0, 1), (0, 1)):
+            for beats in itertools.product((0, 1), repeat=cycles):
+                state = (count, capture, rready)
+                for cycle in range(1, cycles + 1):
+                    count, capture, rready = state
+                    if cycle >= 3:
+                        self.assertTrue(rready, (state, beats, cycle))
+                    grant = mc.bank_grant(mc.REVISION_METAL, count > 0, True, True, count, 0,
+                                          fill_first=1)
+                    next_count = count - int(grant.fill) + capture
+                    self.assertLessEqual(next_count, 2)
+                    state = (next_count, int(rready and beats[cycle - 1]),
+                             mc.rready_next(count, capture, rready))
 
 
 # ----------------------------------------------------------------------------

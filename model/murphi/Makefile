@@ -18,10 +18,10 @@ CFLAGS      := -std=c11 -O2 -mcx16
 # Variants: name, source model, constant settings
 # ----------------------------------------------------------------------------
 
-PASS_RUNS   := msg pipe_base pipe_eco pipe_eco_beats
+PASS_RUNS   := msg pipe_base pipe_eco pipe_eco_beats pipe_metal pipe_metal_beats
 BROKEN_RUNS := broken_msg_capture broken_msg_no_wait broken_pipe_victim \
                broken_pipe_capture_eco broken_pipe_unqualified \
-               broken_pipe_no_issue
+               broken_pipe_no_issue broken_pipe_metal_grant
 
 msg_model                         := cache_msg
 msg_set                           :=
@@ -36,6 +36,13 @@ pipe_eco_set                      := REVISION=1
 # run leaves them to the one above.
 pipe_eco_beats_model              := cache_pipe
 pipe_eco_beats_set                := REVISION=1 BEATS=3 REPEAT=0
+
+# The metal-only revision, with fill_first free in every cycle, in the same
+# two settings as the ECO revision
+pipe_metal_model                  := cache_pipe
+pipe_metal_set                    := REVISION=2
+pipe_metal_beats_model            := cache_pipe
+pipe_metal_beats_set              := REVISION=2 BEATS=3 REPEAT=0
 
 broken_msg_capture_model          := cache_msg
 broken_msg_capture_set            := BROKEN=1
@@ -55,6 +62,9 @@ broken_pipe_unqualified_expect    := fill refused with no read granted
 broken_pipe_no_issue_model        := cache_pipe
 broken_pipe_no_issue_set          := REVISION=0 BROKEN=4
 broken_pipe_no_issue_expect       := "every strip gets its lines" violated
+broken_pipe_metal_grant_model     := cache_pipe
+broken_pipe_metal_grant_set       := REVISION=2 BROKEN=5
+broken_pipe_metal_grant_expect    := fill refused with no read granted
 
 .PHONY: all check check-broken clean $(PASS_RUNS) $(BROKEN_RUNS)
 

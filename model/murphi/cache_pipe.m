@@ -4,12 +4,14 @@
 
 -- One rule firing is one clock cycle. The rule parameters are the inputs
 -- of that cycle (a new strip, an R beat, a bank overlap, a repeated window
--- row), and every register is computed from the values at the start of the
--- cycle.
+-- row, the metal-only revision's fill_first bit), and every register is
+-- computed from the values at the start of the cycle.
 --
 -- The Makefile rewrites REVISION, BROKEN, REPEAT and BEATS.
 --   REVISION 0  base, a fill write wins every bank conflict
 --   REVISION 1  ECO, the read wins unless three beats wait or three losses
+--   REVISION 2  metal-only, as the ECO with fill_first also forcing the
+--               fill, the bit free in every cycle
 --   BROKEN 0    rules as specified
 --   BROKEN 1    a line is valid when its last beat enters the fill queue
 --   BROKEN 2    the registered victim is used even when the lookup before
@@ -17,6 +19,7 @@
 --   BROKEN 3    ECO conflict taken from the head row's banks alone, whether
 --               or not that row can read, and every refusal counted as a loss
 --   BROKEN 4    no AR is ever issued, for the deadlock check
+--   BROKEN 5    fill_first holds the read back without forcing the fill
 --   REPEAT 0    every lookup moves on to the strip's next row
 --   REPEAT 1    a lookup may be made again for the same tiles
 
@@ -316,16 +319,19 @@ end;
 
 -- Inputs of the cycle: a strip shape (SHAPES for none), the ID of an R
 -- beat (IDS for none), whether the head row's banks and the fill beat's
--- banks overlap, and whether the row looked up now is followed by another
--- window row of the same tiles. Inputs that cannot matter in a state are
--- pinned to one value.
+-- banks overlap, whether the row looked up now is followed by another
+-- window row of the same tiles, and the value of fill_first. Inputs that
+-- cannot matter in a state are pinned to one value. fill_first acts only
+-- on a conflict, so it is held at false in every other cycle, which
+-- leaves the register free to change at any edge.
 ruleset shape : 0..SHAPES; beat_id : 0..IDS; overlap : boolean;
-        again : boolean do
+        again : boolean; first : boolean do
 rule "cycle"
   (shape = SHAPES | !strips[STRIPS-1].active)
   & (!overlap | overlap_free())
   & (overlap | !overlap_free() | !own_beat())
   & (!again | (REPEAT = 1 & will_look()))
+  & (!first | (REVISION = 2 & overlap))
   & (beat_id = IDS | (rready & id_table[beat_id].busy
                       & id_table[beat_id].issued < BEATS))
 ==>
@@ -387,13 +393,19 @@ begin
   if REVISION = 0 then
     fill_force := true;
   else
-    fill_force := fill_count >= 3 | losses = 3;
+    fill_force := fill_count >= 3 | losses = 3 | first;
   end;
   fill_wins := writing & (!conflict | fill_force);
   read_wins := reading & !(conflict & fill_force);
+  if BROKEN = 5 then
+    fill_wins := writing & (!conflict | fill_count >= 3 | losses = 3);
+  end;
 
   -- the ECO's assertion in mc_bank_arb
   assert !writing | fill_wins | read_wins "fill refused with no read granted";
+  assert !(first & writing & !fill_wins) "fill refused while fill_first is set";
+  cover "metal-only: fill_first gives a conflict to the fill"
+    BROKEN != 0 | REVISION != 2 | (first & conflict & fill_count < 3 & losses < 3);
 
   -- progress counters
   if writing & !fill_wins then
@@ -691,7 +703,13 @@ invariant "fill queue stays below the forced level"
   fill_count <= queue_limit();
 
 invariant "axi_rready never falls in the base revision"
-  REVISION = 1 | rready;
+  REVISION != 0 | rready;
+
+-- With no refusal in a cycle the queue cannot hold two beats with a third
+-- in capture while axi_rready is high, so every fall follows a refusal two
+-- cycles before. A refusal leaves the loss count at 1 for one cycle.
+invariant "axi_rready falls only after a refusal"
+  fill_count + (capture.valid ? 1 : 0) + (rready ? 1 : 0) <= 3 | losses > 0;
 
 -- A cover that is never hit fails the run. The covers judge only the runs
 -- that must pass, and the ECO covers hold trivially in the base revision.
