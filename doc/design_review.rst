@@ -348,7 +348,104 @@ lock,design,bench`` at commit b8d8eeb.
        to 673 flops like chain 0, and the scan shift simulation passed on
        the ECO revision's final netlist through all sixteen chains.
 
-4 Remarks
+4 Spare cell and metal-only review
+==================================
+
+The spare cells of the base revision and the metal-only revision built on
+them were reviewed against the project at release 1.0. Table 4 gives the
+findings. Figures named by a run come from that run's record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The ECO stage's netlist comparison rejects any flop that the
+       database holds and the ECO synthesis does not, so the first spare
+       flop stops ``make eco``. The ECO revision's frozen exceptions name
+       buffers of an earlier base run, which spares placed before detailed
+       placement renumber.
+     - high
+     - The comparison leaves a ``spare_`` flop whose data input is tied
+       free and uncompared (``eco/flow/eco_compare.py``). A spare flop with
+       a driven data input is compared like any register. The frozen
+       exceptions are taken again from the base run with spares.
+     - ``make eco`` and the ECO revision's sign-off on the base revision
+       with spares (run record of the release run).
+   * - S2
+     - The ECO revision's keep list (placement, clock tree, pins, outline)
+       does not see added cells or changed masters, so swaps, repair
+       buffers and refill would pass a metal-only sign-off.
+     - high
+     - The metal-only revision keeps ``base_layers``, the clock tree, pins,
+       the outline and V7 to M9 with no exception. The stage has no swap,
+       repair or refill step.
+     - ``signoff/sumbing_mc_meco.toml`` and the metal-only sign-off.
+   * - S3
+     - Every read-write core register with free bits drains the core on a
+       write, so a bit placed there never changes while blocks stream.
+     - high
+     - The bit is ``STATUS`` bit 2, whose write does not drain (interface
+       document, section 9.1).
+     - Bench run ``meco_toggle`` (``make meco-bench-top``, seeds 1 to 3)
+       changes the bit about 190 times while blocks stream, several times
+       in or just after a bank conflict, and checks that every R beat is
+       written once and every prediction arrives. ``meco_status`` checks
+       that a ``STATUS`` write is acknowledged before the blocks drain.
+   * - S4
+     - The bit's flop beside ``mc_regs`` would add about 180 um of wire to
+       the forcing term, whose fan-out had +23.9 ps, and no sizing can
+       mend it in a metal-only stage.
+     - high
+     - The bit is the spare flop beside ``mc_bank_arb``. The write data,
+       strobe and reset travel into its data input, and its output goes
+       back to the read multiplexer. The paths are estimated on the base
+       revision's repaired database before its final run.
+     - ``make meco-estimate`` (``meco_estimate.rpt``) on the base
+       revision, and ``meco_timing.rpt`` of the metal-only stage on
+       extracted parasitics.
+   * - S5
+     - The landed incremental route rips up neighbouring nets, and the
+       router moves neighbours and clock trunks even when fixed. A
+       metal-only route could then miss timing with nothing to repair it,
+       and change every signal mask.
+     - high
+     - Only the rewired nets are routed, in a session read from DEF in
+       which every other net is special wiring. Their wires are copied
+       into the edited database. Layers are tried from M2 to M4 upward.
+       The stage writes the nets and layers that changed.
+     - ``meco_masks.txt`` of the metal-only stage and the sign-off's
+       ``nets_rerouted`` figure.
+   * - S6
+     - Three revisions one after another take about 6 h 20 min on run
+       r15's stage times.
+     - medium
+     - ``make signoff`` runs the base revision's sign-off beside the ECO
+       layout, and the ECO revision's beside the metal-only layout, at 7
+       plus 4 plus 4 threads.
+     - The release run's stage times.
+   * - S7
+     - ``eco-src`` applies every ``eco/rtl/*.patch``, so a metal-only patch
+       there would enter the ECO revision too.
+     - low
+     - The metal-only patches stand in ``eco/meco/`` and only
+       ``meco-src`` applies them, after the ECO revision's.
+     - The ECO revision's sources and equivalence are unchanged.
+   * - S8
+     - OpenDB will not disconnect a pin of a dont_touch cell (ODB-0370), or
+       of a dont_touch net (ODB-0372).
+     - low
+     - The stage clears dont_touch on each spare it rewires and on its tie
+       net.
+     - The metal-only stage, and ``scripts/fault_spares.py``, which does
+       the same to float one input for the spare check's own failing run.
+
+5 Remarks
 =========
 
 Two further points were raised that are not faults.

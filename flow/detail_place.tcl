@@ -6,6 +6,19 @@
 # segment for a cell), so the mc_bank_arb group is lifted for it and put
 # back before a last legalization, which returns any cell that left.
 set block [ord::get_db_block]
+
+# Spare cells keep their legal places from here on. Placement improvement
+# moved a spare group's tie cell 19 um on run r16, since spares have no
+# wires to hold them.
+set spares 0
+foreach inst [$block getInsts] {
+  if { [string match "spare_*" [$inst getName]] } {
+    $inst setPlacementStatus FIRM
+    incr spares
+  }
+}
+utl::info FLW 932 "$spares spare cells fixed in place."
+
 set group [$block findGroup mc_bank_arb]
 if { $group == "NULL" } {
   utl::error FLW 930 "The mc_bank_arb group is missing before placement improvement."

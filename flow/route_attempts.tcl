@@ -16,6 +16,22 @@ proc marker_nets { path } {
   return [list [regexp -all {violation type:} $text] [lsort -unique $names]]
 }
 
+# Type, layer and box of each marker, without the objects
+proc marker_boxes { path } {
+  set handle [open $path]
+  set boxes {}
+  set type {}
+  while { [gets $handle line] >= 0 } {
+    if { [regexp {violation type: (.*)$} $line - found] } {
+      set type [string trim $found]
+    } elseif { [regexp {bbox = (.*) on Layer (\S+)} $line - box layer] } {
+      lappend boxes "$type $layer [string trim $box]"
+    }
+  }
+  close $handle
+  return [lsort $boxes]
+}
+
 proc clear_wires { block names } {
   set cleared 0
   foreach name $names {
@@ -75,6 +91,13 @@ proc route_attempts { block nets drc_report attempts label } {
         puts "$label: $markers router markers left after $attempt attempts"
         return
       }
+      # Run r15's repair stage ended three attempts on the same 59 markers.
+      set boxes [marker_boxes $drc_report]
+      if { [info exists last_boxes] && $boxes eq $last_boxes } {
+        puts "$label: attempt $attempt left the same $markers markers as attempt [expr { $attempt - 1 }], no further attempt"
+        return
+      }
+      set last_boxes $boxes
       puts "$label: attempt $attempt, $markers router markers on [llength $marked] nets, routed again"
       set nets [concat $nets $marked]
     }

@@ -175,27 +175,7 @@ puts "route_eco: [llength $added] cells added, $moved changed or moved, [dict si
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco.rpt
 
-# In run r10's trials the router stopped with DRT-1231 on scan enable pins
-# of flops that no edit touched, one net an attempt, and each attempt
-# takes a quarter of an hour of pin access. The scan enable nets carry no
-# functional timing, so all of them are routed again from the start.
-set enables 0
 set to_route [dict keys $changed]
-foreach net [$block getNets] {
-  set name [$net getName]
-  if { [$net isSpecial] || [dict exists $changed $name] || [$net getWire] eq "NULL" } {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if { [[$iterm getMTerm] getName] eq "SE" } {
-      odb::dbWire_destroy [$net getWire]
-      lappend to_route $name
-      incr enables
-      break
-    }
-  }
-}
-puts "route_eco: $enables scan enable nets routed again"
 
 # =============================================================================
 # Detailed routing of the changed nets

@@ -78,6 +78,13 @@ run_check slvt_share openroad_py check_slvt.py "$database"
 run_check "utilization aspect" openroad_py check_floorplan.py "$database" --only outline \
   --synth "$results/1_synth.odb" --netlist "$results/1_2_yosys.v" --config "$root/flow/config.mk"
 
+# Spare cells, less those that a metal-only ECO rewired
+used=()
+if [[ -f $reports/meco_spares.txt ]]; then
+  used=(--used "$reports/meco_spares.txt")
+fi
+run_check "spare_cells spare_reach" openroad_py check_spares.py "$database" "${used[@]}"
+
 # =============================================================================
 # Routing
 # =============================================================================
@@ -89,12 +96,19 @@ if [[ -f $logs/5_2_eco_route.log ]]; then
   grt_log=$logs/5_2_eco_route.log
   route_log=$logs/5_2_eco_route.log
 fi
+if [[ -f $logs/5_2_meco_route.log ]]; then
+  grt_log=$logs/5_2_meco_route.log
+  route_log=$logs/5_2_meco_route.log
+fi
 run_check gr_overflow python3 "$root/scripts/check_global_route.py" "$grt_log"
 
 # The repair stage routes again and writes the markers that remain.
 markers=$reports/5_route_drc.rpt
 if [[ -f $reports/5_route_eco_drc.rpt ]]; then
   markers=$reports/5_route_eco_drc.rpt
+fi
+if [[ -f $reports/5_route_meco_drc.rpt ]]; then
+  markers=$reports/5_route_meco_drc.rpt
 fi
 run_check macro_pin_access openroad_py check_macro_access.py "$(latest 5_route.odb 6_final.odb)" \
   --drc "$markers" --log "$route_log"

@@ -191,6 +191,23 @@ def main():
 
         gold_points = registers(gold, {})
         gate_points = registers(gate, renamed)
+
+        # Spare flops are state that no RTL has. One whose data input is
+        # tied holds a constant in functional mode, with the scan enable
+        # held low, so it is left free in the database netlist and not
+        # compared. A spare whose data input is driven is compared like
+        # any other register, and fails here.
+        spares = {}
+        for name in list(gate_points):
+            cell = gate.cells[name]
+            if not name.startswith("spare_") or not SEQUENTIAL.match(cell["type"]):
+                continue
+            source = gate.source(cell["pins"].get("D", "x"))
+            if source[0] == "cell" and gate.cells[source[1]]["type"].startswith(("TIELO", "TIEHI")):
+                spares[name] = gate_points.pop(name)
+            elif source[0] == "const" and source[1] in ("0", "1"):
+                spares[name] = gate_points.pop(name)
+        print(f"eco_compare: {len(spares)} spare flops with tied data inputs left free")
         gold_labels = set(gold_points.values())
         gate_labels = set(gate_points.values())
         # Synthesis keeps some registers that the flow later finds without
@@ -213,8 +230,9 @@ def main():
             # Macro outputs take the same random values in both netlists.
             macros = {}
             gold_eval = Evaluator(gold, functions, values, free, macros)
-            gate_eval = Evaluator(gate, functions, values,
-                                  {n: states[l] for n, l in gate_points.items()}, macros)
+            gate_free = {n: states[l] for n, l in gate_points.items()}
+            gate_free.update({n: random.getrandbits(WIDTH) for n in spares})
+            gate_eval = Evaluator(gate, functions, values, gate_free, macros)
             expected = gold_eval.points(gold_points)
             found = gate_eval.points(gate_points)
             for bit_label in outputs:

@@ -898,26 +898,7 @@ foreach name [lsort -unique $empty_nets] {
   }
 }
 
-# The router stopped with DRT-1231 on the scan enable pins of untouched
-# flops in this stage's first run on run r10's database, one net an
-# attempt at about 25 minutes each, as the repair stage did. The scan
-# enable nets carry no functional timing, so all of them are routed again.
-set enables 0
 set to_route [dict keys $changed]
-foreach net [$block getNets] {
-  if { [$net isSpecial] || [dict exists $changed [$net getName]] || [$net getWire] eq "NULL" } {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if { [[$iterm getMTerm] getName] eq "SE" } {
-      odb::dbWire_destroy [$net getWire]
-      lappend to_route [$net getName]
-      incr enables
-      break
-    }
-  }
-}
-puts "eco_route: $enables scan enable nets routed again"
 
 # =============================================================================
 # Detailed routing of the changed nets

@@ -1,0 +1,113 @@
+# =============================================================================
+# flow.mk : metal-only revision on the ECO revision's final layout
+# =============================================================================
+
+# The patch rewires spare cells of the ECO revision's final database. Only
+# the rewired nets are routed, in a session of their own read from DEF,
+# where every other net is held as special wiring. Their wires are then
+# copied into the edited database, which is reported and streamed as the
+# meco variant. No cell is added, moved or resized, and there is no repair
+# and no refill.
+MECO_RESULTS := $(FLOW_WORK)/results/asap7/sumbing_mc/meco
+MECO_REPORTS := $(FLOW_WORK)/reports/asap7/sumbing_mc/meco
+MECO_LOGS    := $(FLOW_WORK)/logs/asap7/sumbing_mc/meco
+MECO_CORES   ?= 4
+
+# The routes take the lowest layers first, and go higher only when the
+# router leaves markers.
+MECO_LAYER_TRIES ?= M2-M4 M2-M5 M2-M7
+
+MECO_STAMPS := $(FLOW_WORK)/stamps/meco
+MECO_KEY    := $(shell $(KEY) --after $(ECO_KEY) \
+  $(sort $(wildcard $(ROOT)/eco/meco/rtl/*.patch)) eco/meco/meco.mk eco/meco/flow.mk \
+  eco/meco/flow/meco_edit.py eco/meco/flow/meco_route.py eco/meco/flow/meco_splice.py \
+  eco/meco/flow/meco_timing.tcl eco/flow/eco_compare.py)
+$(if $(wildcard $(MECO_RESULTS)/6_final.gds),,$(shell rm -f $(MECO_STAMPS)/layout.*))
+
+MECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=meco \
+  NUM_CORES=$(MECO_CORES) SDC_FILE=$(FLOW_SDC)
+meco_run = $(MECO_ORFS) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(ROOT)/$(1) RUN_LOG_NAME_STEM=$(2)
+
+.PHONY: meco meco-synth meco-layout meco-check meco-estimate
+
+meco: meco-src
+	for file in 6_final.odb 6_1_fill.sdc scan_chains.txt; do \
+	  test -s $(ECO_RESULTS)/$$file || { echo "meco: no ECO result $(ECO_RESULTS)/$$file, run make eco first"; exit 1; }; \
+	done
+	if [[ -f $(MECO_STAMPS)/layout.$(MECO_KEY) ]]; then \
+	  echo "meco: layout up to date (key $(MECO_KEY))"; \
+	else \
+	  rm -f $(MECO_STAMPS)/layout.* && \
+	  $(MAKE) --no-print-directory meco-synth meco-layout && \
+	  mkdir -p $(MECO_STAMPS) && touch $(MECO_STAMPS)/layout.$(MECO_KEY); \
+	fi
+	$(MAKE) --no-print-directory meco-check
+
+# Synthesis of the patched RTL, the netlist that equivalence compares with
+meco-synth:
+	mkdir -p $(MECO_REPORTS)
+	$(MECO_ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' \
+	  VERILOG_FILES="$$(ls $(MECO_SRC)/rtl/*.sv | sort | tr '\n' ' ')" \
+	  do-yosys-canonicalize do-yosys do-1_synth
+
+# =============================================================================
+# Edit, route, splice
+# =============================================================================
+meco-layout:
+	mkdir -p $(MECO_RESULTS) $(MECO_REPORTS) $(MECO_LOGS)
+	cd $(ROOT)/eco/meco/flow && $(OPENROAD_PY) meco_edit.py $(ECO_RESULTS)/6_final.odb \
+	  $(MECO_RESULTS)/6_meco_edit.odb --def $(MECO_RESULTS)/6_meco_edit.def \
+	  --nets $(MECO_RESULTS)/meco_nets.txt --spares $(MECO_REPORTS)/meco_spares.txt \
+	  2>&1 | tee $(MECO_LOGS)/6_meco_edit.log
+	routed=""; \
+	for layers in $(MECO_LAYER_TRIES); do \
+	  stem=6_meco_route_$${layers/-/_}; \
+	  MECO_DEF=$(MECO_RESULTS)/6_meco_edit.def MECO_NETS=$(MECO_RESULTS)/meco_nets.txt \
+	    MECO_ROUTED=$(MECO_RESULTS)/$$stem.odb MECO_DRC=$(MECO_REPORTS)/$$stem.drc.rpt MECO_LAYERS=$$layers \
+	    $(call meco_run,eco/meco/flow/meco_route.py,$$stem) || continue; \
+	  if grep -q "meco_route: 0 router markers, 0 rewired nets without a wire" $(MECO_LOGS)/$$stem.log; then \
+	    routed=$$stem; break; \
+	  fi; \
+	done; \
+	test -n "$$routed" || { echo "meco-layout: no layer range routed the nets clean"; exit 1; }; \
+	cp $(MECO_LOGS)/$$routed.log $(MECO_LOGS)/5_2_meco_route.log; \
+	cp $(MECO_REPORTS)/$$routed.drc.rpt $(MECO_REPORTS)/5_route_meco_drc.rpt; \
+	cd $(ROOT)/eco/meco/flow && $(OPENROAD_PY) meco_splice.py $(MECO_RESULTS)/6_meco_edit.odb \
+	  $(MECO_RESULTS)/$$routed.odb $(MECO_RESULTS)/6_1_fill.odb --nets $(MECO_RESULTS)/meco_nets.txt \
+	  --record $(MECO_REPORTS)/meco_masks.txt 2>&1 | tee $(MECO_LOGS)/6_meco_splice.log
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(MECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/scan_chains.txt $(MECO_RESULTS)/scan_chains.txt
+	$(MECO_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-6_final.sdc do-6_report
+	$(MECO_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-gds
+	MECO_TIMING_ODB=$(MECO_RESULTS)/6_final.odb MECO_TIMING_SPEF=$(MECO_RESULTS)/6_final.spef \
+	  MECO_SPARES=$(MECO_REPORTS)/meco_spares.txt MECO_TIMING_REPORT=$(MECO_REPORTS)/meco_timing.rpt \
+	  $(call meco_run,eco/meco/flow/meco_timing.tcl,6_meco_timing)
+
+# =============================================================================
+# Checks of the stage
+# =============================================================================
+# The netlist of the layout against the patched RTL's synthesis over random
+# states, with the bit's flop matched to the RTL's register by name.
+meco-check:
+	register=$$(grep -o 'fill_first\$$_[A-Za-z0-9_]*' $(MECO_RESULTS)/1_2_yosys.v | head -1); \
+	test -n "$$register" || { echo "meco-check: no fill_first register in the synthesized netlist"; exit 1; }; \
+	echo "add spare_bank_arb_flop SDFHx1_ASAP7_75t_L u_regs/$$register" > $(MECO_RESULTS)/meco_rename.txt
+	$(PYTHON) eco/flow/eco_compare.py $(MECO_RESULTS)/1_2_yosys.v $(MECO_RESULTS)/6_final.v \
+	  --patch $(MECO_RESULTS)/meco_rename.txt --work $(ROOT)/build/meco/compare 2>&1 | tee $(MECO_REPORTS)/meco_compare.txt
+	$(MAKE) --no-print-directory scan-sim FLOW_VARIANT=meco
+
+# =============================================================================
+# Estimate on the base revision
+# =============================================================================
+# The bit's register paths, with the spare flop beside mc_bank_arb, on the
+# base revision's repaired database and placement parasitics.
+meco-estimate:
+	mkdir -p $(REPORTS)
+	cd $(ROOT)/eco/meco/flow && $(OPENROAD_PY) meco_edit.py $(RESULTS)/5_route.odb \
+	  $(RESULTS)/5_meco_estimate.odb --part registers \
+	  --nets $(REPORTS)/meco_estimate_nets.txt --spares $(REPORTS)/meco_estimate_spares.txt \
+	  2>&1 | tee $(LOGS)/5_meco_estimate.log
+	MECO_TIMING_ODB=$(RESULTS)/5_meco_estimate.odb MECO_TIMING_SPEF= \
+	  MECO_SPARES=$(REPORTS)/meco_estimate_spares.txt MECO_TIMING_REPORT=$(REPORTS)/meco_estimate.rpt \
+	  $(call orfs_run,eco/meco/flow/meco_timing.tcl,5_meco_estimate_timing)

@@ -1,0 +1,98 @@
+# =============================================================================
+# meco_route.py : route the rewired nets with every other net held
+# =============================================================================
+
+import os
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def hold(net):
+    """Turn a routed net into special wiring, which the routers keep."""
+    wire = net.getWire()
+    shapes = 0
+    if wire is not None:
+        swire = odb.dbSWire_create(net, "ROUTED")
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        shape = odb.dbWirePathShape()
+        while paths.getNextPath(path):
+            while paths.getNextShape(shape):
+                item = shape.shape
+                if item.isVia():
+                    via = item.getTechVia() or item.getVia()
+                    x, y = item.getViaXY()
+                    odb.dbSBox_create(swire, via, x, y, "NONE")
+                else:
+                    odb.dbSBox_create(swire, item.getTechLayer(), item.xMin(), item.yMin(),
+                                      item.xMax(), item.yMax(), "NONE")
+                shapes += 1
+        odb.dbWire_destroy(wire)
+    net.setSpecial()
+    return shapes
+
+
+def main():
+    edited_def = os.environ["MECO_DEF"]
+    net_list = os.environ["MECO_NETS"]
+    output = os.environ["MECO_ROUTED"]
+    drc_report = os.environ["MECO_DRC"]
+    layers = os.environ["MECO_LAYERS"]
+    threads = os.environ.get("NUM_CORES", "4")
+
+    tech = Tech()
+    design = Design(tech)
+    for lef in [os.environ["TECH_LEF"], *os.environ["SC_LEF"].split(), *os.environ.get("ADDITIONAL_LEFS", "").split()]:
+        design.evalTclString(f"read_lef {lef}")
+    design.evalTclString(f"read_def {edited_def}")
+    block = design.getBlock()
+
+    with open(net_list) as handle:
+        rewired = {plain(line.strip()) for line in handle if line.strip()}
+
+    # Held nets become special, and the rewired ones lose their wires.
+    held = 0
+    shapes = 0
+    found = set()
+    for net in block.getNets():
+        if net.isSpecial():
+            continue
+        if plain(net.getName()) in rewired:
+            found.add(plain(net.getName()))
+            if net.getWire() is not None:
+                odb.dbWire_destroy(net.getWire())
+            continue
+        shapes += hold(net)
+        held += 1
+    missing = rewired - found
+    if missing:
+        sys.exit(f"meco_route: {len(missing)} rewired nets not in the DEF, {sorted(missing)[:3]}")
+    print(f"meco_route: {held} nets held as special wiring ({shapes} shapes), {len(found)} nets to route")
+
+    design.evalTclString(f"set_thread_count {threads}")
+    design.evalTclString(f"set_routing_layers -signal {layers}")
+    design.evalTclString("global_route -allow_congestion -verbose")
+    design.evalTclString(f"detailed_route -output_drc {drc_report} -verbose 1")
+
+    if not os.path.exists(drc_report):
+        sys.exit("meco_route: detailed routing wrote no marker report")
+    with open(drc_report) as handle:
+        markers = len(re.findall(r"violation type:", handle.read()))
+    unrouted = [plain(n.getName()) for n in block.getNets()
+                if plain(n.getName()) in rewired and n.getWire() is None and n.getITermCount() > 1]
+    print(f"meco_route: {markers} router markers, {len(unrouted)} rewired nets without a wire")
+    odb.write_db(block.getDataBase(), output)
+    if unrouted:
+        sys.exit(f"meco_route: unrouted {unrouted[:3]}")
+
+
+if __name__ == "__main__":
+    main()
