@@ -45,7 +45,12 @@ meco-bench: meco-src
 # A run of MECO_SAME_CASE with fill_first set must then list the same port
 # transfers, cycle for cycle, on both builds, and the run with the bit
 # written as 0 must not, so that the case is known to meet conflicts.
-# Verilator's closing lines (led by "- ") are skipped for the verdict.
+# Both builds bind tb_meco_probe, which holds the checks inside the design
+# and writes the traces. design.json does not list it, because the sign-off
+# bench must use the ports alone. Its verdict follows the bench's and must
+# be the last line, apart from Verilator's closing lines (led by "- ").
+MECO_PROBE := $(MECO_SRC)/tb/tb_meco_probe.sv
+
 meco-bench-top: meco-src
 	rm -rf $(MECO_BENCH_WORK)/top $(MECO_BENCH_WORK)/base
 	mkdir -p $(MECO_BENCH_WORK)/top $(MECO_BENCH_WORK)/base
@@ -53,12 +58,12 @@ meco-bench-top: meco-src
 	  --top-module $(call meco_design,[d["bench"]["top"]]) -Mdir $(MECO_BENCH_WORK)/top/obj -o bench \
 	  $(call meco_design,d["files"]) $(MECO_SRC)/tb/models/fakeram_256x64.sv \
 	  $(MECO_SRC)/tb/models/fakeram_256x128.sv $(call meco_design,d["bench"]["files"]) \
-	  > $(MECO_BENCH_WORK)/top/build.log 2>&1 || { tail -20 $(MECO_BENCH_WORK)/top/build.log; exit 1; }
+	  $(MECO_PROBE) > $(MECO_BENCH_WORK)/top/build.log 2>&1 || { tail -20 $(MECO_BENCH_WORK)/top/build.log; exit 1; }
 	cd $(ROOT) && verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 -DBASE_RTL \
 	  --top-module $(call meco_design,[d["bench"]["top"]]) -Mdir $(MECO_BENCH_WORK)/base/obj -o bench \
 	  $(call base_design,d["files"]) $(MECO_SRC)/tb/models/fakeram_256x64.sv \
 	  $(MECO_SRC)/tb/models/fakeram_256x128.sv $(call meco_design,d["bench"]["files"]) \
-	  > $(MECO_BENCH_WORK)/base/build.log 2>&1 || { tail -20 $(MECO_BENCH_WORK)/base/build.log; exit 1; }
+	  $(MECO_PROBE) > $(MECO_BENCH_WORK)/base/build.log 2>&1 || { tail -20 $(MECO_BENCH_WORK)/base/build.log; exit 1; }
 	status=0; \
 	for run in $(MECO_BENCH_RUNS) \
 	    $(MECO_SAME_CASE)_first:+test=$(MECO_SAME_CASE):+fill_first=1:+trace=$(MECO_BENCH_WORK)/top/first.trace \
@@ -70,10 +75,12 @@ meco-bench-top: meco-src
 	  [[ $$name == base_* ]] && build=base; \
 	  log=$(MECO_BENCH_WORK)/$$build/$$name.log; \
 	  (cd $(ROOT) && $(MECO_BENCH_WORK)/$$build/obj/bench $${args//:/ } +period_ns=0.84175) > $$log 2>&1; \
-	  verdict=$$(grep -v '^- ' $$log | tail -1); \
-	  echo "$$name $${args//:/ }: $$verdict $$(grep -h '^FIGURE compound16_cycles' $$log)"; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  probe=$$(grep -v '^- ' $$log | tail -1); \
+	  echo "$$name $${args//:/ }: $${verdict:-no verdict}, $$probe $$(grep -h '^FIGURE compound16_cycles' $$log)"; \
 	  grep -q 'BENCH FAIL' $$log && status=1; \
 	  test "$$verdict" = "BENCH PASS" || status=1; \
+	  test "$$probe" = "PROBE PASS" || status=1; \
 	done; \
 	if diff $(MECO_BENCH_WORK)/base/first.trace $(MECO_BENCH_WORK)/top/first.trace > $(MECO_BENCH_WORK)/top/first.diff; then \
 	  echo "$(MECO_SAME_CASE), fill_first set: $$(wc -l < $(MECO_BENCH_WORK)/top/first.trace) port transfers, as in the base revision"; \

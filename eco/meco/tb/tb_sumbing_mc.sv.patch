@@ -81,7 +81,7 @@
          end
          OP_CORE_RESET: begin
            core_reset(int'(argument[15:0]), int'(argument[31:16]));
-@@ -1080,6 +1102,358 @@
+@@ -1080,6 +1102,191 @@
    end
  
    // --------------------------------------------------------------------------
@@ -89,10 +89,10 @@
 +  // --------------------------------------------------------------------------
 +  // +fill_first=B writes bit 2 as B by a read-modify-write of STATUS before
 +  // the stimulus, and +toggle=N inverts it the same way while the stimulus
-+  // runs. +trace=FILE lists every transfer on the descriptor, AXI and
-+  // prediction ports with its cycle. Built with BASE_RTL, the bench runs on
-+  // the base revision's sources, where bit 2 reads 0 and the arbiter has
-+  // neither the bit nor a loss count.
++  // runs. Built with BASE_RTL, the bench runs on the base revision's
++  // sources, where bit 2 reads 0. The checks inside the design and the
++  // +trace listing are in tb_meco_probe, which the metal-only revision's
++  // top-level builds bind to this bench.
 +  logic   first_written;
 +  logic   first_known;
 +  int     first_at_start;
@@ -101,8 +101,6 @@
 +  logic   toggle_done;
 +  int     toggle_writes;
 +  int     status_writes_running;
-+  int     trace_file;
-+  string  trace_name;
 +
 +  localparam int TOGGLE_WAIT    = 400;
 +  localparam int TOGGLE_LATENCY = 17;
@@ -118,15 +116,8 @@
 +    toggle_done           = 1'b1;
 +    toggle_writes         = 0;
 +    status_writes_running = 0;
-+    trace_file            = 0;
 +    if ($value$plusargs("toggle=%d", value)) begin
 +      toggle_gap = value;
-+    end
-+    if ($value$plusargs("trace=%s", trace_name)) begin
-+      trace_file = $fopen(trace_name, "w");
-+      if (trace_file == 0) begin
-+        fail({"cannot write the trace ", trace_name});
-+      end
 +    end
 +  endfunction
 +
@@ -260,187 +251,29 @@
 +    end
 +  endtask
 +
-+  // Port transfers for the comparison with the base revision
-+  always @(posedge clk) begin
-+    if (trace_file != 0 && rst_n && !stopping) begin
-+      if (desc_valid && desc_ready) begin
-+        $fdisplay(trace_file, "%0d desc 0x%032h", cycle, desc_data);
-+      end
-+      if (axi_arvalid && axi_arready) begin
-+        $fdisplay(trace_file, "%0d ar 0x%010h id %0d", cycle, axi_araddr, axi_arid);
-+      end
-+      if (axi_rvalid && axi_rready) begin
-+        $fdisplay(trace_file, "%0d r id %0d", cycle, axi_rid);
-+      end
-+      if (pred_valid && pred_ready) begin
-+        $fdisplay(trace_file, "%0d pred 0x%010h last %0d", cycle, pred_data, pred_last);
-+      end
-+    end
-+  end
-+
-+  // --------------------------------------------------------------------------
-+  // Fill beats from the R channel to the banks
-+  // --------------------------------------------------------------------------
-+  // Every beat taken on R must be written into the banks once, in order,
-+  // with its own data and row. A core reset drops the beats in flight.
-+  typedef struct {
-+    logic [255:0] data;
-+    logic [2:0]   row;
-+    int           serial;
-+  } fill_beat_t;
-+
-+  fill_beat_t fill_expect [$];
-+  int         beats_taken;
-+  int         beats_written;
-+  int         beats_dropped;
-+  logic [2:0] burst_row [16];
-+
-+  always @(posedge clk) begin
-+    fill_beat_t beat;
-+    if (!rst_n) begin
-+      beats_dropped += fill_expect.size();
-+      fill_expect.delete();
-+      for (int id = 0; id < 16; id++) begin
-+        burst_row[id] = 3'd0;
-+      end
-+    end else begin
-+      if (dut.u_cache.fill_valid && dut.u_cache.fill_grant) begin
-+        beats_written++;
-+        if (fill_expect.size() == 0) begin
-+          fail("fill beat written into the banks with no beat taken on R");
-+        end else begin
-+          beat = fill_expect.pop_front();
-+          if (dut.u_cache.fill_data !== beat.data || dut.u_cache.fill_addr[2:0] !== beat.row) begin
-+            fail($sformatf("fill write of row %0d, expected R beat %0d (row %0d): lost, repeated or reordered",
-+                           dut.u_cache.fill_addr[2:0], beat.serial, beat.row));
-+          end
-+          if (dut.u_cache.bank_we !== (dut.u_cache.fill_half ? 8'hF0 : 8'h0F)) begin
-+            fail($sformatf("fill write of R beat %0d with bank_we 0x%02h", beat.serial, dut.u_cache.bank_we));
-+          end
-+        end
-+      end
-+      if (axi_rvalid && axi_rready) begin
-+        beats_taken++;
-+        beat.data   = axi_rdata;
-+        beat.row    = burst_row[axi_rid];
-+        beat.serial = beats_taken;
-+        fill_expect.push_back(beat);
-+        burst_row[axi_rid] = axi_rlast ? 3'd0 : burst_row[axi_rid] + 3'd1;
-+      end
-+    end
-+  end
-+
-+  // --------------------------------------------------------------------------
-+  // Arbitration with fill_first
-+  // --------------------------------------------------------------------------
-+  // The queue holds at most two beats and the loss count stays below 2 for
-+  // any sequence of the bit. axi_rready is high from the third cycle after
-+  // the edge that sets the bit for as long as it stays set.
-+  int   conflicts;
-+  int   first_wins;
-+  int   first_changes;
-+  int   change_in_conflict;
-+  int   change_after_conflict;
-+  int   change_with_loss;
-+  int   change_with_queue;
-+  int   first_run;
-+  logic first_before;
-+  logic conflict_before;
++  // R beats taken
++  int beats_taken;
 +
 +  initial begin
-+    conflicts             = 0;
-+    first_wins            = 0;
-+    first_changes         = 0;
-+    change_in_conflict    = 0;
-+    change_after_conflict = 0;
-+    change_with_loss      = 0;
-+    change_with_queue     = 0;
-+    first_run             = 0;
-+    first_before          = 1'b0;
-+    conflict_before       = 1'b0;
-+    beats_taken           = 0;
-+    beats_written         = 0;
-+    beats_dropped         = 0;
++    beats_taken = 0;
 +  end
 +
 +  always @(posedge clk) begin
-+    logic first;
-+    logic conflict;
-+    logic [1:0] losses;
-+`ifdef BASE_RTL
-+    first  = 1'b0;
-+    losses = 2'd0;
-+`else
-+    first  = dut.u_cache.u_bank_arb.fill_first;
-+    losses = dut.u_cache.u_bank_arb.loss_count;
-+`endif
-+    conflict = dut.u_cache.u_bank_arb.conflict && dut.u_cache.u_bank_arb.read_valid;
-+    if (rst_n && check_en) begin
-+      conflicts += int'(conflict);
-+      first_wins += int'(conflict && first);
-+      if (first != first_before) begin
-+        first_changes++;
-+        change_in_conflict    += int'(conflict);
-+        change_after_conflict += int'(conflict_before);
-+        change_with_loss      += int'(losses != 2'd0);
-+        change_with_queue     += int'(dut.u_cache.fill_count >= 3'd2);
-+      end
-+      if (dut.u_cache.fill_count > 3'd2) begin
-+        fail($sformatf("fill queue holds %0d beats", dut.u_cache.fill_count));
-+      end
-+      if (losses > 2'd1) begin
-+        fail($sformatf("fill beat refused %0d times in a row", losses));
-+      end
-+      first_run = first ? first_run + 1 : 0;
-+      if (first_run >= 3 && !axi_rready) begin
-+        fail($sformatf("axi_rready low in cycle %0d after fill_first was set", first_run));
-+      end
-+    end else begin
-+      first_run = 0;
++    if (rst_n && axi_rvalid && axi_rready) begin
++      beats_taken++;
 +    end
-+    first_before    = first;
-+    conflict_before = conflict;
 +  end
 +
 +  function automatic void fill_summary();
-+    $display("run %s: %0d R beats taken, %0d written into the banks, %0d dropped by resets", test, beats_taken,
-+             beats_written, beats_dropped);
-+    $display("run %s: %0d bank conflicts, %0d decided by fill_first, %0d STATUS writes with blocks running",
-+             test, conflicts, first_wins, status_writes_running);
-+    $display("run %s: fill_first changed %0d times by %0d toggles, %0d in a conflict, %0d after one, %0d with a loss counted, %0d with two beats queued",
-+             test, first_changes, toggle_writes, change_in_conflict, change_after_conflict, change_with_loss,
-+             change_with_queue);
-+    if (trace_file != 0) begin
-+      $fclose(trace_file);
-+      trace_file = 0;
-+    end
-+
-+    // Also reached from the watchdog, where a beat left in the queue is the
-+    // likely cause of the stall
-+    if (fill_expect.size() != 0) begin
-+      fail($sformatf("%0d R beats never written into the banks, the first R beat %0d", fill_expect.size(),
-+                     fill_expect[0].serial));
-+    end
++    $display("run %s: %0d R beats taken, %0d STATUS writes with blocks running, %0d toggles of fill_first", test,
++             beats_taken, status_writes_running, toggle_writes);
 +  endfunction
-+
-+  // A run that sets or changes the bit must have met conflicts with it.
-+  task automatic fill_check();
-+`ifndef BASE_RTL
-+    if (first_at_start == 1 && first_wins == 0) begin
-+      fail("no bank conflict met with fill_first set");
-+    end
-+    if (toggle_gap > 0 && (change_in_conflict == 0 || change_after_conflict == 0)) begin
-+      fail($sformatf("fill_first changed %0d times, %0d of them in a bank conflict and %0d just after one, both needed",
-+                     first_changes, change_in_conflict, change_after_conflict));
-+    end
-+`endif
-+  endtask
 +
 +  // --------------------------------------------------------------------------
    // Extra core reset checks
    // --------------------------------------------------------------------------
    // An 8x8 luma block at the origin with zero vectors. The register file is
-@@ -1357,6 +1731,9 @@
+@@ -1357,6 +1564,9 @@
      fall_reg_ack    = 0.0;
      guard_on        = 1'b0;
      watch_on        = 1'b0;
@@ -450,7 +283,7 @@
      idle_known      = 1'b0;
      idle_accepted   = 0;
      idle_resets     = 0;
-@@ -1379,8 +1756,13 @@
+@@ -1379,8 +1589,13 @@
      if ($value$plusargs("seed=%d", value)) begin
        void'($urandom(value));
      end
@@ -465,7 +298,7 @@
      $display("run %s: case folder %s, stalls %0d", test, folder, stalls);
  
      // Case files
-@@ -1438,8 +1820,11 @@
+@@ -1438,7 +1653,9 @@
        $display("run %s: LANES %0d, %0d expected beats in %0d blocks", test, lanes, u_pred.total, u_pred.total_blocks);
      end
      if (error_total() == 0) begin
@@ -473,7 +306,5 @@
        run_stimulus();
 +      first_stop();
        drain();
-+      fill_check();
        if (test == "reset_core") begin
          extra_core_reset_checks();
-       end
