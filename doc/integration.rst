@@ -390,12 +390,70 @@ queue's enables, the tag array and the row queue's ready flags, have at
 least +23.9 ps at SS in the ECO revision, and the SRAM enables and
 addresses +99.3 ps.
 
+7.2 Spare cells
+---------------
+
+From release 1.1 the base revision holds spare cells for later metal-only
+fixes, and both later revisions keep them. They stand in groups of 13 on a
+20 um grid over the standard-cell rows, with one more group beside each of
+``mc_bank_arb``, ``mc_regs``, ``mc_fill_q`` and ``mc_sched``. Table 14 gives
+a group. Every name starts with ``spare_`` and the group's label, and every
+spare is fixed in place after detailed placement.
+
+===========  =====  ============================================================
+cell         count  use
+===========  =====  ============================================================
+INVx1        2      inverters
+NAND2x1      1      logic
+NOR2x1       1      logic
+OR2x2        1      logic
+AO22x1       1      a two-input multiplexer with one inverter
+XOR2x1       1      logic
+BUFx6f       2      strong buffers for long wires
+BUFx2        1      delay for hold, the buffer that hold repair itself uses
+TIEHIx1      1      constant 1
+TIELOx1      1      constant 0, which ties every spare input of the group
+SDFHx1       1      scan flop on ``clk``, data input tied, in a scan chain
+===========  =====  ============================================================
+
+The kit's hold cells (``HB*``) are kept out of the flow, so the delay
+spare is a plain buffer. Spare inputs are tied and outputs left open, and
+every combinational spare and tie is dont_touch. The spare flops are sinks
+of the ``clk`` tree, so the insertion and skew figures count them, and
+they lengthen the core chains to 678 or 679 flops. In functional mode a
+spare flop holds 0 and drives only the next scan input.
+
+7.3 Metal-only revision
+-----------------------
+
+The metal-only revision adds ``STATUS`` bit 2 (``fill_first``) to the ECO
+revision. While it is clear the arbitration is that of the ECO revision,
+and while it is set every bank conflict goes to the fill write, as in the
+base revision. The bit resets to 0 with ``rst_n`` and keeps its value
+through a ``reg_rst_n`` reset. A write to ``STATUS`` does not drain the
+core, so the bit can be changed while blocks stream, and no fill beat or
+read is lost when it changes. The interface document, section 9.1, gives
+the rules.
+
+Software sets or clears the bit by a read-modify-write of ``STATUS``, with
+bit 0 written as 0 unless the AXI error is to be cleared. Every write to
+``STATUS`` loads bit 2, so a write that clears the AXI error must carry the
+bit's current value, or it also clears the bit. Software can tell the
+metal-only revision from the others by writing 1 to bit 2 and reading it
+back, because the ``ID`` register is the same in all three.
+
+The revision is built from spare cells with wires and vias alone, on the
+ECO revision's final layout. No cell is added, moved or resized, and the
+layers from V7 to M9 are untouched. Only the nets that it rewires are
+routed again, and the layers whose shapes change are the masks of the
+respin. Its run record gives those layers.
+
 8 Estimates
 ===========
 
 The SRAMs are ``fakeram`` macros whose Liberty view is typical only, with
 218 ps clock-to-output and 50 ps setup and hold. Sign-off derates their arcs
-by 10%, and the figures that rest on them are estimates. Table 14 gives
+by 10%, and the figures that rest on them are estimates. Table 15 gives
 those figures.
 
 ============================================  ====================================================

@@ -5,6 +5,88 @@
 set block [ord::get_db_block]
 
 # =============================================================================
+# Flops left on the tree above the leaves
+# =============================================================================
+# The tree builder can hang a flop on a net that drives leaf buffers. On run
+# r16 one such flop north of the banks sat 93 um of wire from its BUFx16f
+# south of them, with 83 ps of clock slew at TT against 60. A flop on a net
+# that also drives clock buffers, farther than this from its driver, joins
+# the nearest leaf net that drives flops alone, if that leaf's buffer is
+# nearer.
+set far_flop_um 20.0
+set dbu [$block getDbUnitsPerMicron]
+
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set flop_leaves {}
+set stray {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]]} {
+    continue
+  }
+  set flops {}
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[string match "*DF*" [$master getName]]} {
+      lappend flops $iterm
+    } elseif {[string match "BUF*" [$master getName]]} {
+      incr buffers
+    }
+  }
+  if {[llength $flops] > 0 && $buffers == 0} {
+    lappend flop_leaves $net
+  } elseif {[llength $flops] > 0} {
+    lassign [$driver getLocation] dx dy
+    foreach iterm $flops {
+      lassign [[$iterm getInst] getLocation] fx fy
+      if {abs($fx - $dx) + abs($fy - $dy) > $far_flop_um * $dbu} {
+        lappend stray $iterm
+      }
+    }
+  }
+}
+set moved 0
+foreach iterm $stray {
+  lassign [[$iterm getInst] getLocation] fx fy
+  lassign [[net_driver [$iterm getNet]] getLocation] dx dy
+  set best ""
+  set best_distance [expr { abs($dx - $fx) + abs($dy - $fy) }]
+  foreach leaf $flop_leaves {
+    lassign [[net_driver $leaf] getLocation] lx ly
+    set distance [expr { abs($lx - $fx) + abs($ly - $fy) }]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    continue
+  }
+  set from [[$iterm getNet] getName]
+  $iterm disconnect
+  $iterm connect $best
+  puts [format "cts_post: %s from %s to %s, %.1f um from its driver" \
+    [[$iterm getInst] getName] $from [$best getName] [expr { double($best_distance) / $dbu }]]
+  incr moved
+}
+puts "cts_post: $moved of [llength $stray] far flops moved from nets above the leaves"
+
+# =============================================================================
 # Leaf nets of the register tree
 # =============================================================================
 # A leaf net is a clock net driven by a tree buffer that reaches flop clock

@@ -26,8 +26,9 @@ gds   = "build/flow/results/asap7/sumbing_mc/eco/6_final.gds"
 # arbiter's cells. Buffers and gate copies outside the arbiter that the
 # patch leaves without loads are removed as well. Their names follow from
 # the base run, so the list below is the removed lines of the stage's
-# eco_cells.txt on run r13's database. The stage's threshold-voltage swaps
-# keep each cell's place, so they need no entry here.
+# eco_cells.txt on run r16's database, the first with spare cells. The
+# stage's threshold-voltage swaps keep each cell's place, so they need no
+# entry here.
 [frozen]
 start  = "build/flow/results/asap7/sumbing_mc/base/6_final.odb"
 keep   = ["placement", "clock_tree", "pins", "outline"]
@@ -41,8 +42,7 @@ except = [
   "u_cache/u_window/wire11147",
   "u_cache/u_window/u_bank3/place8623",
   "u_cache/u_window/u_bank7/place8808",
-  "clone11234",
-  "rebuffer17434",
+  "clone11230",
 ]
 reason = "the ECO replaces mc_bank_arb by the eco_ cells of the loss counter and the new grant logic, and removes the old arbiter's cells and the buffers left without loads"
 
