@@ -658,8 +658,8 @@ the base revision, cycle for cycle.
 The change is made in metal with spare cells. The bit is the spare scan
 flop beside ``mc_bank_arb``, clocked by ``clk``. It has no asynchronous
 reset, so its reset is synchronous and is formed in its data input like
-that of the other core registers. Table 12 gives the cells, eleven gates
-and the flop.
+that of the other core registers. Table 12 gives the cells, thirteen
+gates and the flop.
 
 ==========  =====  ===========================================================
 cell        count  function
@@ -667,10 +667,12 @@ cell        count  function
 scan flop   1      ``fill_first``, clocked by ``clk``, output inverted
 OR2         1      write strobe or page select, both active low
 NOR2        1      ``STATUS`` write, from the OR2 and the word select
+BUFx6f      1      ``STATUS`` write, driven to the flop beside ``mc_bank_arb``
 NOR2        1      ``STATUS`` read, from the page and word selects
 AO22        1      bit into read data bit 2 under the ``STATUS`` read, with
                    the old read data bit 2 on both inputs of the second pair
 inverter    1      the bit, from the flop's inverted output
+BUFx6f      1      the bit, driven to the read multiplexer in ``mc_regs``
 inverter    1      ``STATUS`` write, inverted
 AO22        1      hold, or load from write data bit 2
 NAND2       1      synchronous reset, with ``rst_n``

@@ -209,21 +209,26 @@ def arbiter_taps(block):
 # register taps, by the bit's flop, or by the force term's consumers. The
 # flop's QN is fill_first_n, so the flop holds the bit itself and its reset
 # and load follow the RTL. The load logic sits by the flop, so that the
-# strobe, data and reset take the long wires, where the cycle is free.
+# strobe, data and reset take the long wires, where the cycle is free. The
+# two signals that cross between mc_regs and mc_bank_arb leave through a
+# spare BUFx6f, because a NOR2x1 or INVx1 on about 70 um of wire gave 292
+# and 295 ps of slew in the estimate on run r16, against the 320 ps limit.
 GATES = [
-    ("strobe_page_n",  "or2",   ["strobe_n", "page_n"],                                     "registers"),
-    ("status_write",   "nor2",  ["strobe_page_n", "word_n"],                                "registers"),
-    ("status_read",    "nor2",  ["page_n", "word_n"],                                       "registers"),
-    ("rdata2",         "ao22",  ["status_read", "fill_first", "rdata2_old", "rdata2_old"],   "registers"),
-    ("fill_first",     "inv",   ["fill_first_n"],                                           "flop"),
-    ("status_write_n", "inv",   ["status_write"],                                           "flop"),
-    ("next",           "ao22",  ["status_write", "wdata2", "status_write_n", "fill_first"],  "flop"),
-    ("next_reset_n",   "nand2", ["reset_n", "next"],                                        "flop"),
-    ("fill_first_d",   "inv",   ["next_reset_n"],                                           "flop"),
-    ("loss_full",      "nor2",  ["loss0_n", "loss1_n"],                                     "arbiter"),
-    ("force_n",        "nor2",  ["loss_full", "fill_first"],                                "arbiter"),
+    ("strobe_page_n",    "or2",   ["strobe_n", "page_n"],                                          "registers"),
+    ("status_write",     "nor2",  ["strobe_page_n", "word_n"],                                     "registers"),
+    ("status_write_far", "buf",   ["status_write"],                                                "registers"),
+    ("status_read",      "nor2",  ["page_n", "word_n"],                                            "registers"),
+    ("rdata2",           "ao22",  ["status_read", "fill_first_far", "rdata2_old", "rdata2_old"],   "registers"),
+    ("fill_first",       "inv",   ["fill_first_n"],                                                "flop"),
+    ("fill_first_far",   "buf",   ["fill_first"],                                                  "flop"),
+    ("status_write_n",   "inv",   ["status_write_far"],                                            "flop"),
+    ("next",             "ao22",  ["status_write_far", "wdata2", "status_write_n", "fill_first"],  "flop"),
+    ("next_reset_n",     "nand2", ["reset_n", "next"],                                             "flop"),
+    ("fill_first_d",     "inv",   ["next_reset_n"],                                                "flop"),
+    ("loss_full",        "nor2",  ["loss0_n", "loss1_n"],                                          "arbiter"),
+    ("force_n",          "nor2",  ["loss_full", "fill_first"],                                     "arbiter"),
 ]
-PINS = {"inv": ["A"], "nand2": ["A", "B"], "nor2": ["A", "B"], "or2": ["A", "B"],
+PINS = {"inv": ["A"], "buf": ["A"], "nand2": ["A", "B"], "nor2": ["A", "B"], "or2": ["A", "B"],
         "ao22": ["A1", "A2", "B1", "B2"]}
 BIT_FLOP = "spare_bank_arb_flop"
 

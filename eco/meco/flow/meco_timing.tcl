@@ -40,10 +40,10 @@ if { [llength $spares] == 0 } {
 
 set report $::env(MECO_TIMING_REPORT)
 set handle [open $report w]
-puts $handle "Paths through the rewired spares, func mode, setup at SS (WC) and hold at FF (BC)"
+puts $handle "Worst slack through each rewired spare's output, func mode, setup at SS and hold at the worse of SS and FF"
 puts $handle "database [file normalize $::env(MECO_TIMING_ODB)], parasitics $parasitics"
 puts $handle ""
-puts $handle [format "%-24s  %-16s  %9s  %9s  %s" spare signal "setup ps" "hold ps" "worst setup endpoint"]
+puts $handle [format "%-24s  %-16s  %9s  %9s" spare signal "setup ps" "hold ps"]
 set worst_setup 1e9
 set worst_hold 1e9
 foreach {name signal} $spares {
@@ -52,18 +52,17 @@ foreach {name signal} $spares {
     close $handle
     error "meco_timing: $name has [llength $output] outputs"
   }
-  set setup_paths [find_timing_paths -path_delay max -scenes WC -through $output -group_path_count 1]
-  set hold_paths [find_timing_paths -path_delay min -scenes BC -through $output -group_path_count 1]
-  if { [llength $setup_paths] == 0 || [llength $hold_paths] == 0 } {
+  # Worst slack of any path through the pin, over the loaded corners, in
+  # the SDC's unit (ps)
+  set setup [get_property $output slack_max]
+  set hold [get_property $output slack_min]
+  if { $setup eq "INF" || $hold eq "INF" || $setup eq "" || $hold eq "" } {
     puts $handle [format "%-24s  %-16s  %9s  %9s  %s" $name $signal - - "no timed path"]
     continue
   }
-  set setup [expr { 1e12 * [[lindex $setup_paths 0] slack] }]
-  set hold [expr { 1e12 * [[lindex $hold_paths 0] slack] }]
   set worst_setup [expr { min($worst_setup, $setup) }]
   set worst_hold [expr { min($worst_hold, $hold) }]
-  puts $handle [format "%-24s  %-16s  %9.1f  %9.1f  %s" $name $signal $setup $hold \
-    [get_full_name [[lindex $setup_paths 0] pin]]]
+  puts $handle [format "%-24s  %-16s  %9.1f  %9.1f" $name $signal $setup $hold]
 }
 puts $handle ""
 puts $handle [format "worst setup %.1f ps, worst hold %.1f ps" $worst_setup $worst_hold]
@@ -75,7 +74,7 @@ foreach {name signal} $spares {
     set handle [open $report a]
     puts $handle "\n=== $signal ($name)"
     close $handle
-    report_checks -path_delay max -scenes WC -through [get_pins -filter "direction == output" $name/*] \
+    report_checks -path_delay max -through [get_pins -filter "direction == output" $name/*] \
       -fields {slew capacitance fanout} -digits 1 >> $report
   }
 }
