@@ -293,26 +293,33 @@ compiles it with ``-O2 -mcx16``, and runs it on two threads with a limit of
 300 seconds. A run that fails, crashes or reaches the limit fails the make,
 and so does a run that must pass in which a ``cover`` of the table of checks
 is never reached. The times below include the deadlock checks, which take
-most of each run. They are from one ``make model`` at commit 8a10346, on a
-machine shared with other jobs, which took 9 min 44 s in all. The states
+most of each run. They are from one ``make model`` at commit 11e9521, on a
+machine shared with other jobs, which took 15 min 13 s in all. The states
 of a failing run vary from run to run, because the threads stop at the
 first error that either finds.
 
 =========================================  ===========  ======  ====================
 run                                        states       time    result
 =========================================  ===========  ======  ====================
-message model                              2,639,832    131 s   pass
-pipeline model, base                       609,529      130 s   pass
-pipeline model, ECO                        606,937      142 s   pass
-pipeline model, ECO, three beats a line    508,897      114 s   pass
-message, valid on capture                  3,342        0 s     fails, as required
-message, invalidation without wait         51,349       1 s     fails, as required
-pipeline, registered victim only           228          0 s     fails, as required
-pipeline ECO, valid on capture             11,136       0 s     fails, as required
-pipeline ECO, unqualified conflict         1,415        0 s     fails, as required
-pipeline, no AR issued                     4,087        1 s     fails, as required
+message model                              2,639,832    97 s    pass
+pipeline model, base                       609,529      154 s   pass
+pipeline model, ECO                        606,937      159 s   pass
+pipeline model, ECO, three beats a line    508,897      139 s   pass
+pipeline model, metal-only                 619,369      178 s   pass
+pipeline model, metal-only, three beats    531,277      139 s   pass
+message, valid on capture                  7,224        0 s     fails, as required
+message, invalidation without wait         11,125       0 s     fails, as required
+pipeline, registered victim only           285          0 s     fails, as required
+pipeline ECO, valid on capture             12,343       1 s     fails, as required
+pipeline ECO, unqualified conflict         1,302        0 s     fails, as required
+pipeline, no AR issued                     4,087        0 s     fails, as required
+pipeline metal-only, grant ignores the     59,592       3 s     fails, as required
+bit in a conflict
 =========================================  ===========  ======  ====================
 
+In the metal-only runs ``fill_first`` is a free input that may change in
+any cycle, and the checks of the ECO runs hold for every sequence of its
+values.
 The ECO run with three beats a line makes no repeated lookups. With them it
 took 236 to 283 s, too near the limit, and the ECO run at two beats covers
 them.
