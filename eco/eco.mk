@@ -71,13 +71,16 @@ eco: eco-src
 
 # Synthesis as make synth runs it, on the patched copy
 eco-synth:
+	$(call stage_time,eco synthesis start)
 	mkdir -p $(ECO_REPORTS)
 	$(ECO_ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' \
 	  VERILOG_FILES="$$(ls $(ECO_SRC)/rtl/*.sv | sort | tr '\n' ' ')" \
 	  do-yosys-canonicalize do-yosys do-1_synth
 	$(PYTHON) scripts/unit_cells.py $(ECO_RESULTS)/1_2_yosys.v sumbing_mc | tee $(ECO_REPORTS)/unit_cells.txt
+	$(call stage_time,eco synthesis end)
 
 eco-route:
+	$(call stage_time,eco patch and route start)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	$(PYTHON) eco/flow/netlist_diff.py $(BASE_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v \
 	  --scope $(ECO_SCOPE) --work $(ROOT)/build/eco/diff --out $(ECO_RESULTS)/eco_patch.txt 2>&1 | tee $(ECO_LOGS)/5_2_eco_diff.log
@@ -93,12 +96,15 @@ eco-route:
 	  $(call eco_run,flow/route_repair.tcl,5_4_route_repair)
 	SWAP_IN=5_2_route.odb SWAP_OUT=5_2_route.odb SWAP_LIST=5_4_route_swaps.txt \
 	  $(call eco_run,flow/route_swap.tcl,5_4_route_swap)
+	$(call stage_time,eco patch and route end)
 
 eco-final:
+	$(call stage_time,eco fill and GDS start)
 	$(ECO_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ECO_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ECO_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-gds
 	$(call eco_run,eco/flow/eco_timing.tcl,6_eco_timing)
+	$(call stage_time,eco fill and GDS end)
 
 eco-check:
 	$(OPENROAD_PY) scripts/check_eco_cells.py $(BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb \

@@ -46,15 +46,18 @@ meco: meco-src
 
 # Synthesis of the patched RTL, the netlist that equivalence compares with
 meco-synth:
+	$(call stage_time,meco synthesis start)
 	mkdir -p $(MECO_REPORTS)
 	$(MECO_ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' \
 	  VERILOG_FILES="$$(ls $(MECO_SRC)/rtl/*.sv | sort | tr '\n' ' ')" \
 	  do-yosys-canonicalize do-yosys do-1_synth
+	$(call stage_time,meco synthesis end)
 
 # =============================================================================
 # Edit, route, splice
 # =============================================================================
 meco-layout:
+	$(call stage_time,meco edit and route start)
 	mkdir -p $(MECO_RESULTS) $(MECO_REPORTS) $(MECO_LOGS)
 	cd $(ROOT)/eco/meco/flow && $(OPENROAD_PY) meco_edit.py $(ECO_RESULTS)/6_final.odb \
 	  $(MECO_RESULTS)/6_meco_edit.odb --def $(MECO_RESULTS)/6_meco_edit.def \
@@ -83,6 +86,7 @@ meco-layout:
 	MECO_TIMING_ODB=$(MECO_RESULTS)/6_final.odb MECO_TIMING_SPEF=$(MECO_RESULTS)/6_final.spef \
 	  MECO_SPARES=$(MECO_REPORTS)/meco_spares.txt MECO_TIMING_REPORT=$(MECO_REPORTS)/meco_timing.rpt \
 	  $(call meco_run,eco/meco/flow/meco_timing.tcl,6_meco_timing)
+	$(call stage_time,meco edit and route end)
 
 # =============================================================================
 # Checks of the stage
