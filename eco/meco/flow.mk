@@ -32,7 +32,7 @@ meco_run = $(MECO_ORFS) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(ROOT)/$(1)
 .PHONY: meco meco-synth meco-layout meco-check meco-estimate
 
 meco: meco-src
-	for file in 6_final.odb 6_1_fill.sdc scan_chains.txt; do \
+	for file in 6_final.odb 5_route.sdc 6_1_fill.sdc scan_chains.txt; do \
 	  test -s $(ECO_RESULTS)/$$file || { echo "meco: no ECO result $(ECO_RESULTS)/$$file, run make eco first"; exit 1; }; \
 	done
 	if [[ -f $(MECO_STAMPS)/layout.$(MECO_KEY) ]]; then \
@@ -79,6 +79,7 @@ meco-layout:
 	cd $(ROOT)/eco/meco/flow && $(OPENROAD_PY) meco_splice.py $(MECO_RESULTS)/6_meco_edit.odb \
 	  $(MECO_RESULTS)/$$routed.odb $(MECO_RESULTS)/6_1_fill.odb --nets $(MECO_RESULTS)/meco_nets.txt \
 	  --record $(MECO_REPORTS)/meco_masks.txt 2>&1 | tee $(MECO_LOGS)/6_meco_splice.log
+	cp $(ECO_RESULTS)/5_route.sdc $(MECO_RESULTS)/5_route.sdc
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(MECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_RESULTS)/scan_chains.txt $(MECO_RESULTS)/scan_chains.txt
 	$(MECO_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-6_final.sdc do-6_report
