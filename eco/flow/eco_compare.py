@@ -21,6 +21,7 @@ SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL)\w*_ASAP7_75t_")
 SCAN_FLOP = re.compile(r"^SDF\w*_ASAP7_75t_")
 CLOCK_PINS = {"CLK", "clk"}
 HELD_LOW = ("scan_en", "test_mode")
+TWIN_ROUNDS = 4
 
 
 class CompareError(Exception):
@@ -142,16 +143,16 @@ class Evaluator:
         return result
 
 
-def gate_netlist(path, work):
+def gate_netlist(path, work, label="gate"):
     """The database's flat netlist as a Netlist, cells without pins left out."""
     if not os.path.isfile(path):
         raise CompareError(f"no netlist {path}")
-    cleaned = os.path.join(work, "gate.v")
+    cleaned = os.path.join(work, f"{label}.v")
     with open(path) as reader, open(cleaned, "w") as writer:
         for line in reader:
             if not re.match(r"^\s*\w+\s+\\?\S+\s*\(\);\s*$", line):
                 writer.write(line)
-    return netlist_diff.flatten(cleaned, "sumbing_mc", work, "gate")
+    return netlist_diff.flatten(cleaned, "sumbing_mc", work, label)
 
 
 def main():
@@ -161,6 +162,10 @@ def main():
     parser.add_argument("--patch", required=True, help="patch file, for the names of the new flops")
     parser.add_argument("--work", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--layout-gold", action="store_true",
+                        help="the first netlist is a layout's, written from a database")
+    parser.add_argument("--hold", metavar="REGISTER", action="append", default=[],
+                        help="a register held at 0 in both netlists, whose next state is not compared")
     parser.add_argument("--flip", metavar="CELL/PIN",
                         help="tie one input of the gate netlist low, to see the check fail")
     args = parser.parse_args()
@@ -169,7 +174,10 @@ def main():
     try:
         os.makedirs(args.work, exist_ok=True)
         functions = read_functions()
-        gold = netlist_diff.flatten(args.synth, "sumbing_mc", args.work, "gold")
+        if args.layout_gold:
+            gold = gate_netlist(args.synth, args.work, "gold")
+        else:
+            gold = netlist_diff.flatten(args.synth, "sumbing_mc", args.work, "gold")
         gate = gate_netlist(args.gate, args.work)
         if args.flip:
             name, _, pin = args.flip.rpartition("/")
@@ -178,6 +186,9 @@ def main():
             gate.cells[name]["pins"][pin] = "0"
             print(f"eco_compare: {args.flip} tied low on purpose")
 
+        for label in args.hold:
+            if label not in gold.cells or label not in gate.cells:
+                raise CompareError(f"held register {label} is not in both netlists")
         renamed = {}
         with open(args.patch) as handle:
             for line in handle:
@@ -214,24 +225,66 @@ def main():
         # loads and removes. They stay free inputs of the synthesized side.
         only_gate = sorted(gate_labels - gold_labels)
         only_gold = sorted(gold_labels - gate_labels)
-        if only_gate:
-            raise CompareError(f"{len(only_gate)} state elements only in the database, {only_gate[:3]}")
         gold_points = {n: l for n, l in gold_points.items() if l in gate_labels}
         outputs = sorted(label for label in gold.output_ports.values() if not label.startswith("scan_out"))
         inputs = sorted({driver[1] for driver in list(gold.driver.values()) + list(gate.driver.values())
                          if driver[0] == "port"})
+
+        # A synthesis of other RTL can keep another copy of a register that
+        # exists several times over, such as the kept copies of mc_tags's
+        # column picks. A database register that the synthesis lacks takes
+        # the state of a synthesis register of the same name but for its
+        # indices, if with that state their next states agree in every one
+        # of a few rounds. It fails when no such register exists.
+        twins = {}
+        if only_gate:
+            gate_only = {n: l for n, l in gate_points.items() if l in only_gate}
+            for name in gate_only:
+                gate_points.pop(name)
+            rounds = []
+            for _ in range(TWIN_ROUNDS):
+                values = {label: 0 if label in HELD_LOW else random.getrandbits(WIDTH) for label in inputs}
+                states = {label: random.getrandbits(WIDTH) for label in gold_labels}
+                rounds.append((values, states, {}))
+            base = lambda name: re.sub(r"\[\d+\]", "", name)
+            for name in gate_only:
+                candidates = sorted(n for n, cell in gold.cells.items()
+                                    if SEQUENTIAL.match(cell["type"]) and base(n) == base(name))
+                for candidate in candidates:
+                    agree = True
+                    for values, states, macros in rounds:
+                        gold_eval = Evaluator(gold, functions, values,
+                                              {n: states[l] for n, l in registers(gold, {}).items()}, macros)
+                        gate_free = {n: states[l] for n, l in gate_points.items()}
+                        gate_free.update({n: 0 for n in list(spares) + list(gate_only)})
+                        gate_free[name] = states[candidate]
+                        gate_eval = Evaluator(gate, functions, values, gate_free, macros)
+                        if (gold_eval.points({candidate: candidate})[(candidate, "next")]
+                                != gate_eval.points({name: name})[(name, "next")]):
+                            agree = False
+                            break
+                    if agree:
+                        twins[name] = candidate
+                        break
+                if name not in twins:
+                    raise CompareError(f"state element {name} only in the database, and no synthesis register "
+                                       f"of its name agrees with it ({len(candidates)} tried)")
+            print(f"eco_compare: {len(twins)} database registers take the state of a synthesis register "
+                  f"with the same next state, {', '.join(f'{n} as {t}' for n, t in sorted(twins.items())[:4])}")
 
         mismatches = {}
         checked = 0
         for _ in range(ROUNDS):
             values = {label: 0 if label in HELD_LOW else random.getrandbits(WIDTH) for label in inputs}
             states = {label: random.getrandbits(WIDTH) for label in gold_labels}
+            states.update({label: 0 for label in args.hold})
             free = {n: states[l] for n, l in registers(gold, {}).items()}
             # Macro outputs take the same random values in both netlists.
             macros = {}
             gold_eval = Evaluator(gold, functions, values, free, macros)
             gate_free = {n: states[l] for n, l in gate_points.items()}
             gate_free.update({n: random.getrandbits(WIDTH) for n in spares})
+            gate_free.update({n: states[t] for n, t in twins.items()})
             gate_eval = Evaluator(gate, functions, values, gate_free, macros)
             expected = gold_eval.points(gold_points)
             found = gate_eval.points(gate_points)
@@ -245,6 +298,9 @@ def main():
             if set(expected) != set(found):
                 missing = sorted(set(expected) ^ set(found))
                 raise CompareError(f"{len(missing)} compare points in one netlist only, {missing[:3]}")
+            for label in args.hold:
+                expected.pop((label, "next"), None)
+                found.pop((label, "next"), None)
             for key, value in expected.items():
                 if value != found[key]:
                     mismatches[key] = mismatches.get(key, 0) + bin(value ^ found[key]).count("1")

@@ -92,14 +92,15 @@ meco-layout:
 # =============================================================================
 # Checks of the stage
 # =============================================================================
-# The netlist of the layout against the patched RTL's synthesis over random
-# states, with the bit's flop matched to the RTL's register by name.
+# With the bit held at 0 the revision must equal the ECO revision, so its
+# layout netlist is compared with the ECO revision's over random states at
+# every register and output but the bit's own flop. Sign-off's equiv and
+# rtl checks judge it with the bit free against the patched RTL.
 meco-check:
-	register=$$(grep -o 'fill_first\$$_[A-Za-z0-9_]*' $(MECO_RESULTS)/1_2_yosys.v | head -1); \
-	test -n "$$register" || { echo "meco-check: no fill_first register in the synthesized netlist"; exit 1; }; \
-	echo "add spare_bank_arb_flop SDFHx1_ASAP7_75t_L u_regs/$$register" > $(MECO_RESULTS)/meco_rename.txt
-	$(PYTHON) eco/flow/eco_compare.py $(MECO_RESULTS)/1_2_yosys.v $(MECO_RESULTS)/6_final.v \
-	  --patch $(MECO_RESULTS)/meco_rename.txt --work $(ROOT)/build/meco/compare 2>&1 | tee $(MECO_REPORTS)/meco_compare.txt
+	: > $(MECO_RESULTS)/meco_rename.txt
+	$(PYTHON) eco/flow/eco_compare.py $(ECO_RESULTS)/6_final.v $(MECO_RESULTS)/6_final.v --layout-gold \
+	  --patch $(MECO_RESULTS)/meco_rename.txt --hold spare_bank_arb_flop --work $(ROOT)/build/meco/compare \
+	  2>&1 | tee $(MECO_REPORTS)/meco_compare.txt
 	$(MAKE) --no-print-directory scan-sim FLOW_VARIANT=meco
 
 # =============================================================================
