@@ -175,30 +175,46 @@ def register_taps(block):
 
 
 def arbiter_taps(block):
-    """The loss counter and the force term that it feeds."""
+    """The fill count's top bit as the force term's consumers take it."""
     taps = {}
     flops = sorted((inst for inst in block.getInsts()
                     if "loss_count" in plain(inst.getName()) and inst.getMaster().getName().startswith("SDF")),
                    key=lambda inst: plain(inst.getName()))
     if len(flops) != 2:
         raise EditError(f"expected two loss counter flops, found {len(flops)}")
-    taps["loss0_n"] = flops[0].findITerm("QN").getNet()
-    taps["loss1_n"] = flops[1].findITerm("QN").getNet()
 
-    # Loss count below three is the OR of the inverted counter bits. It is
-    # one of the three terms that every consumer of the force term ANDs.
+    # The four consumers of the force term AND the loss count below three,
+    # an OR2 of the inverted counter bits, with the fill count's terms.
     gates = {}
-    for name in ("loss0_n", "loss1_n"):
-        for term in loads(taps[name]):
-            gates.setdefault(term.getInst().getName(), set()).add(name)
+    for flop in flops:
+        for term in loads(flop.findITerm("QN").getNet()):
+            gates.setdefault(term.getInst().getName(), set()).add(flop.getName())
     either = [block.findInst(name) for name, seen in gates.items() if len(seen) == 2
               and block.findInst(name).getMaster().getName().startswith("OR2")]
     if len(either) != 1:
         raise EditError(f"expected one OR2 of both loss bits, found {len(either)}")
-    taps["loss_below_n"] = either[0].findITerm("Y").getNet()
-    taps["force_pins"] = loads(taps["loss_below_n"])
-    if not taps["force_pins"]:
+    consumers = {t.getInst().getName() for t in loads(either[0].findITerm("Y").getNet())}
+    if not consumers:
         raise EditError("the loss term has no loads")
+
+    # Fill count at four or more enters them through an inverter of the
+    # count's top bit, whose loads are those consumers alone. The bit joins
+    # the force term there, as a NOR2 in the inverter's place, because that
+    # input had the most slack of the three in run r16's ECO revision.
+    found = []
+    for name in consumers:
+        for term in inputs(block.findInst(name)):
+            term_driver = driver(term.getNet())
+            if term_driver is None or not term_driver.getInst().getMaster().getName().startswith("INV"):
+                continue
+            readers = {t.getInst().getName() for t in loads(term.getNet())}
+            if readers == consumers and term.getNet() not in found:
+                found.append(term.getNet())
+    if len(found) != 1:
+        raise EditError(f"expected one inverted input shared by the force term's consumers, found {len(found)}")
+    inverter = driver(found[0]).getInst()
+    taps["count_top"] = inverter.findITerm("A").getNet()
+    taps["force_pins"] = loads(found[0])
     return taps
 
 
@@ -225,8 +241,7 @@ GATES = [
     ("next",             "ao22",  ["status_write_far", "wdata2", "status_write_n", "fill_first"],  "flop"),
     ("next_reset_n",     "nand2", ["reset_n", "next"],                                             "flop"),
     ("fill_first_d",     "inv",   ["next_reset_n"],                                                "flop"),
-    ("loss_full",        "nor2",  ["loss0_n", "loss1_n"],                                          "arbiter"),
-    ("force_n",          "nor2",  ["loss_full", "fill_first"],                                     "arbiter"),
+    ("force_n",          "nor2",  ["count_top", "fill_first"],                                     "arbiter"),
 ]
 PINS = {"inv": ["A"], "buf": ["A"], "nand2": ["A", "B"], "nor2": ["A", "B"], "or2": ["A", "B"],
         "ao22": ["A1", "A2", "B1", "B2"]}
