@@ -658,8 +658,8 @@ the base revision, cycle for cycle.
 The change is made in metal with spare cells. The bit is the spare scan
 flop beside ``mc_bank_arb``, clocked by ``clk``. It has no asynchronous
 reset, so its reset is synchronous and is formed in its data input like
-that of the other core registers. Table 12 gives the cells, thirteen
-gates and the flop.
+that of the other core registers. Table 12 gives the cells, twelve gates
+and the flop.
 
 ==========  =====  ===========================================================
 cell        count  function
@@ -677,17 +677,18 @@ inverter    1      ``STATUS`` write, inverted
 AO22        1      hold, or load from write data bit 2
 NAND2       1      synchronous reset, with ``rst_n``
 inverter    1      synchronous reset, output to the flop
-NOR2        1      refusal count at 3, from the count flops' inverted outputs
-NOR2        1      forcing term, inverted, from that NOR2 and the bit
+NOR2        1      fill count below 4 and the bit clear, for the forcing term
 ==========  =====  ===========================================================
 
 The write strobe, the page select and the word select are the inputs of the
 clear of ``STATUS`` bit 0, all active low. The netlist has no ``STATUS``
 select of its own, so the OR2 and the two NOR2 form it. In the ECO
 revision's netlist the forcing term is not one net. Each of its four
-consumers takes the refusal count below 3 (an OR2 of the count flops'
-inverted outputs) as one input of an AND. The last two NOR2 take that input
-over, as the refusal count below 3 and the bit clear, so the bit adds no
-gate in series with the conflict or the fill count on the path to the
-grants. The old read data bit 2 is 0 whenever ``STATUS`` is selected, so
-the AO22 passes it unchanged for every other address.
+consumers ANDs three inverted terms: the fill count below 4 (an inverter
+of the count's top bit), the fill count below 3, and the refusal count
+below 3. The NOR2 of the count's top bit and the bit takes the first
+inverter's place at all four, so the bit adds no gate in series with the
+conflict, and the count's path keeps one gate. That input had the most
+slack of the three, +55.5 ps at SS in run r16's ECO revision. The old read
+data bit 2 is 0 whenever ``STATUS`` is selected, so the AO22 passes it
+unchanged for every other address.
