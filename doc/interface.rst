@@ -677,16 +677,17 @@ inverter    1      ``STATUS`` write, inverted
 AO22        1      hold, or load from write data bit 2
 NAND2       1      synchronous reset, with ``rst_n``
 inverter    1      synchronous reset, output to the flop
-NOR2        1      fill count below 4 and the bit clear, for the forcing term
+NOR2        1      fill count's top bit and the bit both clear, for the forcing
+                   term
 ==========  =====  ===========================================================
 
 The write strobe, the page select and the word select are the inputs of the
 clear of ``STATUS`` bit 0, all active low. The netlist has no ``STATUS``
 select of its own, so the OR2 and the two NOR2 form it. In the ECO
 revision's netlist the forcing term is not one net. Each of its four
-consumers ANDs three inverted terms: the fill count below 4 (an inverter
-of the count's top bit), the fill count below 3, and the refusal count
-below 3. The NOR2 of the count's top bit and the bit takes the first
+consumers ANDs three inverted terms: the fill count's top bit clear (an
+inverter of that bit), its two low bits not both set, and the refusal
+count below 3. The NOR2 of the count's top bit and the bit takes the
 inverter's place at all four, so the bit adds no gate in series with the
 conflict, and the count's path keeps one gate. That input had the most
 slack of the three, +55.5 ps at SS in run r16's ECO revision. The old read
