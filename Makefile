@@ -236,9 +236,13 @@ SIGNOFF_STATUS := $(ROOT)/build/signoff/status
 
 .PHONY: signoff signoff-base signoff-eco signoff-meco lane-eco lane-meco
 
+# The base revision is made first with one job, since the flow's stages
+# and ORFS's own steps assume that order. Only the lanes run side by side,
+# and each of them calls make with one job again.
 signoff:
 	rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
 	$(call stage_time,signoff start)
+	$(MAKE) --no-print-directory -j1 final
 	$(MAKE) --no-print-directory -k -j 3 signoff-base signoff-eco signoff-meco || true
 	$(call stage_time,signoff end)
 	status=0; \
@@ -253,16 +257,16 @@ signoff-base: final
 	$(call stage_time,base judge start)
 	status=0; \
 	signoff run signoff/sumbing_mc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/sumbing_mc || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=6_final.v || status=1; \
-	$(MAKE) --no-print-directory xcheck || status=1; \
-	$(MAKE) --no-print-directory meco-estimate || status=1; \
+	$(MAKE) --no-print-directory -j1 own-checks || status=1; \
+	$(MAKE) --no-print-directory -j1 scan-sim SCAN_NETLIST=6_final.v || status=1; \
+	$(MAKE) --no-print-directory -j1 xcheck || status=1; \
+	$(MAKE) --no-print-directory -j1 meco-estimate || status=1; \
 	echo $$status > $(SIGNOFF_STATUS)/base
 	$(call stage_time,base judge end)
 
 lane-eco: final
 	$(call stage_time,eco layout start)
-	$(MAKE) --no-print-directory eco || { echo 1 > $(SIGNOFF_STATUS)/eco; exit 1; }
+	$(MAKE) --no-print-directory -j1 eco || { echo 1 > $(SIGNOFF_STATUS)/eco; exit 1; }
 	$(call stage_time,eco layout end)
 
 signoff-eco: lane-eco
@@ -276,7 +280,7 @@ signoff-eco: lane-eco
 
 lane-meco: lane-eco
 	$(call stage_time,meco layout start)
-	$(MAKE) --no-print-directory meco || { echo 1 > $(SIGNOFF_STATUS)/meco; exit 1; }
+	$(MAKE) --no-print-directory -j1 meco || { echo 1 > $(SIGNOFF_STATUS)/meco; exit 1; }
 	$(call stage_time,meco layout end)
 
 signoff-meco: lane-meco
