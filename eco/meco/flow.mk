@@ -13,9 +13,10 @@ MECO_REPORTS := $(FLOW_WORK)/reports/asap7/sumbing_mc/meco
 MECO_LOGS    := $(FLOW_WORK)/logs/asap7/sumbing_mc/meco
 MECO_CORES   ?= 4
 
-# The routes take the lowest layers first, and go higher only when the
-# router leaves markers.
-MECO_LAYER_TRIES ?= M2-M4 M2-M5 M2-M7
+# The routes first take the layers up to the highest one that the rewired
+# nets' old wires used, since those masks change in any case, and go up to
+# M7 only when the router leaves markers. On run r16 a first try on M2 to
+# M4 alone stretched the fill count's top bit to 22.7 fF and lost 157 ps.
 
 MECO_STAMPS := $(FLOW_WORK)/stamps/meco
 MECO_KEY    := $(shell $(KEY) --after $(ECO_KEY) \
@@ -64,7 +65,7 @@ meco-layout:
 	  --nets $(MECO_RESULTS)/meco_nets.txt --spares $(MECO_REPORTS)/meco_spares.txt \
 	  2>&1 | tee $(MECO_LOGS)/6_meco_edit.log
 	routed=""; \
-	for layers in $(MECO_LAYER_TRIES); do \
+	for layers in M2-$$(cat $(MECO_RESULTS)/meco_nets.txt.top) M2-M7; do \
 	  stem=6_meco_route_$${layers/-/_}; \
 	  MECO_DEF=$(MECO_RESULTS)/6_meco_edit.def MECO_NETS=$(MECO_RESULTS)/meco_nets.txt \
 	    MECO_ROUTED=$(MECO_RESULTS)/$$stem.odb MECO_DRC=$(MECO_REPORTS)/$$stem.drc.rpt MECO_LAYERS=$$layers \

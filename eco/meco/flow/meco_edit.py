@@ -67,6 +67,24 @@ def branches(net):
     return found
 
 
+def top_layer(net):
+    """Routing level of the highest shape of a net's wire, 0 without one."""
+    wire = net.getWire()
+    level = 0
+    if wire is None:
+        return level
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            item = shape.shape
+            layer = (item.getTechVia() or item.getVia()).getTopLayer() if item.isVia() else item.getTechLayer()
+            level = max(level, layer.getRoutingLevel())
+    return level
+
+
 def inputs(inst):
     return [t for t in inst.getITerms() if t.isInputSignal()]
 
@@ -286,12 +304,14 @@ def main():
     block = design.getBlock()
     dbu = block.getDbUnitsPerMicron()
 
-    # Pins of every net before the edit
+    # Pins of every net before the edit, and the top layer of each wire
     before = {}
+    tops = {}
     for net in block.getNets():
         if not net.isSpecial():
             before[net.getName()] = sorted(f"{t.getInst().getName()}/{t.getMTerm().getName()}"
                                            for t in net.getITerms())
+            tops[net.getName()] = top_layer(net)
 
     taps = register_taps(block)
     if args.part == "all":
@@ -367,6 +387,13 @@ def main():
     with open(args.nets, "w") as handle:
         for name in sorted(changed):
             handle.write(f"{name}\n")
+
+    # The old wires of the rewired nets go, so their layers change whatever
+    # the new routes use. The routes may use those layers first.
+    top = max([tops.get(name, 0) for name in changed] + [4])
+    with open(args.nets + ".top", "w") as handle:
+        handle.write(f"M{top}\n")
+    print(f"meco_edit: the rewired nets' old wires reach M{top}")
     with open(args.spares, "w") as handle:
         handle.write("# spare signal x_um y_um\n")
         for output, kind, names, spare in chosen:
