@@ -163,8 +163,9 @@ export ROUTE_HOLD_MARGIN    = 5
 
 # Repair judges slew at SS alone, and the FF Liberty's input pins are about
 # 17% larger. On run r11 a 60-load net in the descriptor intake read 300 ps
-# at SS and 332 ps at FF, so repair keeps 15% below the limit at SS here.
-export ROUTE_SLEW_MARGIN    = 15
+# at SS and 332 ps at FF, and on run r17 a net there still read 322.5 ps at
+# FF with a margin of 15%, so repair keeps 20% below the limit at SS here.
+export ROUTE_SLEW_MARGIN    = 20
 export ROUTE_CAP_MARGIN     = 5
 export ROUTE_ECO_ATTEMPTS   = 4
 

@@ -158,9 +158,23 @@ def unit_sites(block, rows, keep_out, width, children, top):
         if len(paths) != 1:
             raise SpareError(f"expected one {unit}, found {len(paths)}")
         if unit == "mc_bank_arb":
-            # West of the kept area, at the middle of the band
-            x = keep_out[0] - width - int(1.0 * dbu)
-            y = (keep_out[1] + keep_out[3]) // 2
+            # Inside the kept area, west of the arbiter's own region. Run
+            # r16's group west of the kept area stood 12 to 15 um from the
+            # force term's consumers, and the metal-only revision lost up to
+            # 101 ps there. The group takes about 2 um2 of the area's free
+            # 60 um2.
+            region = block.findRegion("mc_bank_arb")
+            if region is None or not list(region.getBoundaries()):
+                raise SpareError("no mc_bank_arb region")
+            box = list(region.getBoundaries())[0]
+            x = box.xMin() - width - int(0.5 * dbu)
+            y = (box.yMin() + box.yMax()) // 2
+            point = nearest_free(rows, (box.xMin(), box.yMin(), box.xMax(), box.yMax()), x, y, width,
+                                 int(PITCH * dbu), dbu)
+            if point is None:
+                raise SpareError("no free row beside the mc_bank_arb region")
+            sites.append(("bank_arb", point))
+            continue
         else:
             prefix = paths[0] + "/"
             cells = [inst for inst in block.getInsts() if inst.getName().startswith(prefix)]
