@@ -45,6 +45,15 @@ r15   r15-release.rst             f4a35a3     GDS,       +10.5        0       +5
                                               sign-off
 r15   r15-release.rst             f4a35a3     ECO, GDS,  +10.1        0       +5.2      0      0         11,747
                                   (ECO)       sign-off
+r16   r16-spares.rst              004fecb     GDS,       +14.4        0       +6.7      0      0         11,849
+                                  to 3992172  sign-off
+r16   r16-spares.rst              3992172     ECO, GDS,  +15.3        0       +6.7      0      0         11,855
+                                  (ECO)       sign-off
+r16   r16-spares.rst              ee6fb21     metal-     -84.6        -15.75  see       0      see       11,855
+                                  (metal-     only,                           record           record
+                                  only)       sign-off
+r17   r17-three-lanes.rst         12a4dbc     GDS,       +10.4        0       +5.6      0      0         11,865
+                                              sign-off
 ====  ==========================  ==========  =========  ===========  ======  ========  =====  ========  ==========
 
 For runs r08 and r10 to r15 the figures are the ``signoff`` command's, with
@@ -53,7 +62,10 @@ kit's deck outside the classes that stock blocks also break. Run r10 used
 run r09's database up to the clock tree and the flow of commit 9f02e11
 after it. Run r14 is the ECO revision, made on run r13's routed database.
 Run r15 built both revisions in one ``make signoff`` from an empty build
-folder, and its commit is release 1.0.
+folder, and its commit is release 1.0. Run r16 was built stage by stage
+over several commits, with spare cells, and made the first metal-only
+revision. Run r17 rebuilt the base revision from global placement in a
+clean clone and ran ``make signoff`` on the three revisions.
 
 The RTL is frozen at commit af427ab (md5 of the concatenated ``rtl/*.sv``
 8213c10d). Every later change to ``rtl/`` names, in its commit message,

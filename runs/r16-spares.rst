@@ -184,3 +184,115 @@ metal-only stage. Each now leaves through a spare BUFx6f:
 
 The forcing term's half of the patch exists only in the ECO revision, so
 it is timed there.
+
+6 ECO revision on the base with spares
+======================================
+
+``make eco`` ran on this base revision with commit 004fecb's stage, which
+no longer routes the scan enable tree again. Its netlist comparison left
+the 94 spare flops with tied data inputs free (review finding S1):
+
+::
+
+  eco_compare: 94 spare flops with tied data inputs left free
+  eco_compare: 10186 state elements and macros matched by name, 11342 compare points, 4096 random patterns, scan_en, test_mode held low
+  COMPARE PASS
+
+The stage added 144 cells and resized one (limit 300), routed 246 changed
+nets with no marker after four passes (1,782, 88, 54, 0), and joined the
+two loss-count flops to chains 13 and 14, which went to 679 flops. Outside
+the arbiter it removed the six buffers in ``mc_window`` that run r13 had
+also removed and ``clone11230`` (``clone11234`` and ``rebuffer17434`` in
+run r13), and ``signoff/sumbing_mc_eco.toml`` takes its frozen exceptions
+from this list. The new grant's paths read +17.3 ps at the fill queue and
++104.5 ps at the bank pins at SS on extracted parasitics.
+
+``signoff`` on the ECO revision passed 29 checks, frozen and equiv among
+them, and failed clocks on the base revision's flop of section 4 (83.3 ps
+at TT). Every own check passed.
+
+7 Metal-only revision
+=====================
+
+``make meco`` made the revision on the ECO revision's final database.
+``meco_edit.py`` finds its taps by query: the write strobe flop's inverted
+output, the page and word selects as the other inputs of the clear of
+``STATUS`` bit 0 (told apart by the width of their address cones), write
+data bit 2 behind the access register's inverter, the reset as
+``axi_error`` takes it, the read hold register's data input, and the force
+term's consumers behind the loss count's OR2. Each spare is the nearest
+free one of its kind to where it is sought. ``meco_route.py`` read the
+edited layout from DEF, turned the 85,125 other nets into special wiring
+(1,514,547 shapes), and routed the 25 rewired nets with no marker in about
+9 min. ``meco_splice.py`` copied their wires back and checked each copy
+shape for shape. The record of the last layout gives the nets and layers:
+
+::
+
+  meco_edit: 12 spare gates and spare_bank_arb_flop rewired, 25 nets changed
+  meco_route: 0 router markers, 0 rewired nets without a wire
+  meco_splice: 25 nets rewired, layers changed: M1 V1 M2 V2 M3 V3 M4 V4 M5
+
+The masks of M1 to M5 and V1 to V4 change. M5 and V4 change because the
+old wires of ``access_rdata[2]``, the write data branch and the fill
+count's top bit, which the patch rewires, ran on M5.
+
+The comparison of the revision's layout netlist with the ECO revision's,
+with the bit's flop held at 0, matched at all 11,342 compare points, and
+with one spare input of the force term flipped it differed at 1,164. A
+first comparison against a fresh synthesis of the metal-only RTL failed on
+registers that the two syntheses keep or resolve differently (the kept
+copies of ``mc_tags``'s column picks, and ``mc_desc_in``'s ``dec_right`` in
+states that random patterns reach), while sign-off's equiv and rtl proved
+the same layout against that synthesis and the RTL. The scan shift
+simulation passed through all sixteen chains.
+
+Three attempts at the force term
+--------------------------------
+
+In the ECO revision the forcing term is not one net: each of four
+consumers ANDs the inverted fill count's top bit, the inverted AND of its
+two low bits and the loss count below three. Table 3 gives the three
+layouts that were made.
+
+=======================================  =============  ==================================
+attempt                                  setup at SS    cause
+=======================================  =============  ==================================
+two NOR2 rebuild the loss count term     -11.2 ps       the loss flops' QN drove five
+from the loss flops' QN, routes on M2                   loads over 15 um, 164 ps of slew
+to M4
+one NOR2 of the fill count's top bit     -101.5 ps      the rerouted top-bit net grew from
+and the bit, in the top-bit inverter's                  10.0 to 22.7 fF, 296 ps of slew
+place, routes on M2 to M4
+the same, routes on M2 to M5             -84.6 ps       21.1 fF and 275 ps of slew; the
+                                                        NOR2x1 then takes 142 ps
+=======================================  =============  ==================================
+
+In all three the spare gates stood 12 to 15 um west of the consumers,
+because the arbiter's spare group was placed outside the area kept free
+around ``mc_bank_arb``, and no spare stands inside it. The third layout is
+the one signed off below. The base revision's spare step now puts the
+arbiter's group inside the kept area, 3 um from the arbiter's region
+(commit c429afd), which no run has built yet.
+
+``signoff`` on the metal-only revision:
+
+::
+
+  PASS  frozen       8 of 8 items passed, 286 s
+  PASS  equiv        6 of 6 items passed, 338 s
+  PASS  lvs          7 of 7 items passed, 414 s
+  PASS  electrical   13 of 13 items passed, 430 s
+  FAIL  slack        41 of 42 items passed, 432 s
+          fail setup/func/SS: -0.084551 ns (at least 0), u_cache/u_fill_q/fill_count[2]$_SDFF_PN0_/QN to u_cache/u_fill_q/data[0][193]$_DFFE_PP_/D; 479 of 21400 endpoints miss, by 15.75 ns in all
+
+The frozen check held ``base_layers`` with no exception, so no cell was
+added, moved or resized, fill included. The bit's other paths read at
+least +41.1 ps setup and +23.6 ps hold (``meco_timing.rpt``).
+
+8 What was not run
+==================
+
+No run built the base revision with the arbiter's spare group inside the
+kept area. The release run's ``--release`` and ``make views`` were not
+run on any revision of this run.
