@@ -290,6 +290,25 @@ The frozen check held ``base_layers`` with no exception, so no cell was
 added, moved or resized, fill included. The bit's other paths read at
 least +41.1 ps setup and +23.6 ps hold (``meco_timing.rpt``).
 
+Two more classes failed, and both come from the way the routes were made:
+
+::
+
+  FAIL  routing      5 of 8 items passed, 983 s
+          fail rules/Corner_Spacing/M3: 13 in .../routing/violations.txt: clknet_leaf_590_clk and meco_fill_first_d at 107.127 111.684 um, ...
+  FAIL  drc          3 of 5 items passed, 1592 s
+          fail rule/M3.S.6: 9 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (101.26, 112.49) in sumbing_mc, ...
+
+Sign-off's routing check found 20 corner spacing violations on M2 to M4,
+each between a new route and a held wire, and the deck found the same
+class (M2.S.6 once, M3.S.6 nine times) in its 87 windows. The routing
+session held every other net as special wiring, and its detailed router
+left no marker, because it does not check corner spacing against special
+wiring. The held wires must reach the router in a form that it checks,
+or the new routes must be checked and mended against them after the
+splice, and neither has been built. The clocks check failed on the base
+revision's flop of section 4.
+
 8 What was not run
 ==================
 
