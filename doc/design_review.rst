@@ -353,7 +353,8 @@ lock,design,bench`` at commit b8d8eeb.
 
 The spare cells of the base revision and the metal-only revision built on
 them were reviewed against the project at release 1.0. Table 4 gives the
-findings. Figures named by a run come from that run's record.
+findings. Figures named by a run come from that run's record, and none of
+runs r16 and r17 is a release run.
 
 .. list-table::
    :header-rows: 1
@@ -375,8 +376,12 @@ findings. Figures named by a run come from that run's record.
        free and uncompared (``eco/flow/eco_compare.py``). A spare flop with
        a driven data input is compared like any register. The frozen
        exceptions are taken again from the base run with spares.
-     - ``make eco`` and the ECO revision's sign-off on the base revision
-       with spares (run record of the release run).
+     - Run r16: the comparison left 94 spare flops free and passed, and the
+       ECO revision's sign-off passed frozen and equiv with the exceptions
+       of that run. Run r17's ECO stage removed a cell under another name,
+       so the stage now leaves idle cells outside the arbiter in place and
+       the exceptions are ``eco_*`` and the arbiter's own cells (not yet run
+       through a whole ECO revision).
    * - S2
      - The ECO revision's keep list (placement, clock tree, pins, outline)
        does not see added cells or changed masters, so swaps, repair
@@ -385,7 +390,8 @@ findings. Figures named by a run come from that run's record.
      - The metal-only revision keeps ``base_layers``, the clock tree, pins,
        the outline and V7 to M9 with no exception. The stage has no swap,
        repair or refill step.
-     - ``signoff/sumbing_mc_meco.toml`` and the metal-only sign-off.
+     - ``signoff/sumbing_mc_meco.toml``. Run r16's metal-only sign-off
+       passed frozen with ``base_layers`` and no exception.
    * - S3
      - Every read-write core register with free bits drains the core on a
        write, so a bit placed there never changes while blocks stream.
@@ -406,9 +412,13 @@ findings. Figures named by a run come from that run's record.
        strobe and reset travel into its data input, and its output goes
        back to the read multiplexer. The paths are estimated on the base
        revision's repaired database before its final run.
-     - ``make meco-estimate`` (``meco_estimate.rpt``) on the base
-       revision, and ``meco_timing.rpt`` of the metal-only stage on
-       extracted parasitics.
+     - ``make meco-estimate`` on run r16's base revision: +107.8 ps setup
+       and +23.0 ps hold on the register paths, after spare BUFx6f were
+       put on the two long wires. On the metal-only layout the register
+       paths read +41.1 ps and +23.6 ps, and the force term -84.6 ps, with
+       its spares 12 to 15 um from the arbiter (run r16, three attempts).
+       The arbiter's spare group now stands inside the kept area (commit
+       c429afd, not yet run).
    * - S5
      - The landed incremental route rips up neighbouring nets, and the
        router moves neighbours and clock trunks even when fixed. A
@@ -419,8 +429,10 @@ findings. Figures named by a run come from that run's record.
        which every other net is special wiring. Their wires are copied
        into the edited database. Layers are tried from M2 to M4 upward.
        The stage writes the nets and layers that changed.
-     - ``meco_masks.txt`` of the metal-only stage and the sign-off's
-       ``nets_rerouted`` figure.
+     - Run r16: 25 nets rerouted, masks M1 to M5 and V1 to V4, timing
+       kept elsewhere. The routes broke corner spacing against the held
+       wires (20 in sign-off's routing check), which the router does not
+       check against special wiring; open.
    * - S6
      - Three revisions one after another take about 6 h 20 min on run
        r15's stage times.
@@ -428,22 +440,27 @@ findings. Figures named by a run come from that run's record.
      - ``make signoff`` runs the base revision's sign-off beside the ECO
        layout, and the ECO revision's beside the metal-only layout, at 7
        plus 4 plus 4 threads.
-     - The release run's stage times.
+     - Run r17: the base revision's judge and the ECO layout ran side by
+       side, then the ECO judge and the metal-only layout; the stage times
+       are in its record. A release run from an empty build folder is still
+       to come.
    * - S7
      - ``eco-src`` applies every ``eco/rtl/*.patch``, so a metal-only patch
        there would enter the ECO revision too.
      - low
      - The metal-only patches stand in ``eco/meco/`` and only
        ``meco-src`` applies them, after the ECO revision's.
-     - The ECO revision's sources and equivalence are unchanged.
+     - The ECO revision's sources are unchanged, and its equivalence passed
+       in run r16.
    * - S8
      - OpenDB will not disconnect a pin of a dont_touch cell (ODB-0370), or
        of a dont_touch net (ODB-0372).
      - low
      - The stage clears dont_touch on each spare it rewires and on its tie
        net.
-     - The metal-only stage, and ``scripts/fault_spares.py``, which does
-       the same to float one input for the spare check's own failing run.
+     - The metal-only stage of run r16, and ``scripts/fault_spares.py``,
+       which does the same to float one input for the spare check's own
+       failing run in CI.
 
 5 Remarks
 =========
