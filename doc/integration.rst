@@ -446,7 +446,9 @@ The revision is built from spare cells with wires and vias alone, on the
 ECO revision's final layout. No cell is added, moved or resized, and the
 layers from V7 to M9 are untouched. Only the nets that it rewires are
 routed again, and the layers whose shapes change are the masks of the
-respin. Its run record gives those layers.
+respin. In run r16 the revision rewired 25 nets and changed M1 to M5 and
+V1 to V4, M5 and V4 because three of the rewired nets had run there. That
+layout is not signed off (README, section 3).
 
 8 Estimates
 ===========
