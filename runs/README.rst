@@ -49,8 +49,8 @@ r16   r16-spares.rst              004fecb     GDS,       +14.4        0       +6
                                   to 3992172  sign-off
 r16   r16-spares.rst              3992172     ECO, GDS,  +15.3        0       +6.7      0      0         11,855
                                   (ECO)       sign-off
-r16   r16-spares.rst              ee6fb21     metal-     -84.6        -15.75  see       0      see       11,855
-                                  (metal-     only,                           record           record
+r16   r16-spares.rst              ee6fb21     metal-     -84.6        -15.75  +6.7      0      10        11,855
+                                  (metal-     only,
                                   only)       sign-off
 r17   r17-three-lanes.rst         12a4dbc     GDS,       +10.4        0       +5.6      0      0         11,865
                                               sign-off

@@ -307,7 +307,19 @@ left no marker, because it does not check corner spacing against special
 wiring. The held wires must reach the router in a form that it checks,
 or the new routes must be checked and mended against them after the
 splice, and neither has been built. The clocks check failed on the base
-revision's flop of section 4.
+revision's flop of section 4, and the record check because no run of
+this revision has written its row to ``runs/signoff.csv``:
+
+::
+
+  SIGNOFF FAIL sumbing_mc_meco (not signed off): 25 passed; failed: routing, drc, slack, clocks, record
+
+The revision changed no cell (``cells_added``, ``cells_removed``,
+``cells_resized`` and ``cells_moved`` 0) and rerouted 25 nets
+(``nets_rerouted``), the count that the stage wrote. Hold read +21.7 ps at
+SS and +6.7 ps at FF. The own check ``gr_overflow`` failed once because it
+took the end of the routing session's log for an unfinished route; it now
+takes the session's last line as its end, and passes on this log.
 
 8 What was not run
 ==================

@@ -13,7 +13,9 @@ TABLE_RULE = re.compile(r"^-+\s*$")
 TABLE_ROW = re.compile(r"^(\S+)\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$")
 ERROR = re.compile(r"\[ERROR [A-Z]+-\d+\]|GRT-0116|Command exited with non-zero status|Command terminated by signal")
 OVERFLOW_NETS = re.compile(r"Nets with overflow: (\d+)")
-FINISHED = re.compile(r"^Elapsed time: ")
+# The metal-only stage's routing session is a script of its own, which
+# prints its last line when its detailed route has ended.
+FINISHED = re.compile(r"^Elapsed time: |^meco_route: \d+ router markers")
 ECO_ROUTE = re.compile(r"^eco_route: incremental global route of (\d+) nets done")
 ECO_END = re.compile(r"^eco_route: router markers \d+ after this stage")
 
