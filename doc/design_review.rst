@@ -379,9 +379,9 @@ runs r16 and r17 is a release run.
      - Run r16: the comparison left 94 spare flops free and passed, and the
        ECO revision's sign-off passed frozen and equiv with the exceptions
        of that run. Run r17's ECO stage removed a cell under another name,
-       so the stage now leaves idle cells outside the arbiter in place and
-       the exceptions are ``eco_*`` and the arbiter's own cells (not yet run
-       through a whole ECO revision).
+       so the exceptions must be taken from each release run's own ECO
+       stage; a stage that kept such cells stopped on an undriven input
+       and was reverted.
    * - S2
      - The ECO revision's keep list (placement, clock tree, pins, outline)
        does not see added cells or changed masters, so swaps, repair

@@ -84,7 +84,7 @@ eco-route:
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	$(PYTHON) eco/flow/netlist_diff.py $(BASE_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v \
 	  --scope $(ECO_SCOPE) --work $(ROOT)/build/eco/diff --out $(ECO_RESULTS)/eco_patch.txt 2>&1 | tee $(ECO_LOGS)/5_2_eco_diff.log
-	ECO_BASE_ODB=$(BASE_RESULTS)/5_route.odb ECO_PATCH=$(ECO_RESULTS)/eco_patch.txt ECO_SCOPE=$(ECO_SCOPE) \
+	ECO_BASE_ODB=$(BASE_RESULTS)/5_route.odb ECO_PATCH=$(ECO_RESULTS)/eco_patch.txt \
 	  ECO_BASE_SCAN_MAP=$(BASE_RESULTS)/scan_chains.txt \
 	  $(call eco_run,eco/flow/eco_route.tcl,5_2_eco_route)
 	$(PYTHON) eco/flow/eco_compare.py $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/5_2_route.v \

@@ -90,7 +90,21 @@ The ECO stage added 144 cells and resized one, with no router marker, and
 its grant paths read +13.9 ps at the fill queue and +100.3 ps at the bank
 pins. Outside the arbiter it removed the same six buffers as in run r16,
 and ``clone11231`` where run r16 removed ``clone11230``: the frozen
-exceptions of commit 12a4dbc, taken from run r16, name the latter. The
-stage now leaves such cells in place with their inputs driven, so that the
-exceptions are ``eco_*`` and the arbiter's own cells alone (commit
-a7e8aca).
+exceptions of commit 12a4dbc, taken from run r16, name the latter.
+``signoff`` on the ECO revision passed 27 checks and failed two:
+
+::
+
+  FAIL  frozen       7 of 9 items passed, 214 s
+          fail placement: 1 changes: clone11231 (removed)
+          fail listed: 1 frozen.except names that match no change: clone11230
+  SIGNOFF FAIL sumbing_mc_eco (not signed off): 27 passed; failed: frozen, electrical
+
+The electrical miss is the base revision's. An ECO stage that left idle
+cells outside the arbiter in place, so that the exceptions would not name
+base cells, was tried on run r16's database twice (commits a7e8aca and
+after): it kept a buffer of ``mc_window`` whose input the patch had left
+undriven, and stopped on ``u_cache/bank_we[4]`` with no driver. It was
+reverted. The exceptions now name run r17's cells, and a release run must
+take them again from its own ECO stage. Every own check but
+``clock_layers`` (89.9%, as the base revision) passed.

@@ -23,17 +23,28 @@ gds   = "build/flow/results/asap7/sumbing_mc/eco/6_final.gds"
 # and M9, the clock tree and every placed cell stay as they were. The ECO
 # stage rebuilds mc_bank_arb, names each cell it adds, and each flop it
 # joins to the clock tree, with the prefix eco_, and removes the old
-# arbiter's cells. Buffers and gates inside the arbiter that the patch
-# leaves without loads go too, and those outside it stay in place, so the
-# exceptions do not depend on the names of a base run. The stage's
-# threshold-voltage swaps keep each cell's place, so they need no entry
-# here.
+# arbiter's cells. Buffers and gate copies outside the arbiter that the
+# patch leaves without loads are removed as well. Their names follow from
+# the base run, so the list below is the removed lines of the stage's
+# eco_cells.txt on run r17's database, and a release run takes them again
+# from its own ECO stage. The stage's threshold-voltage swaps keep each
+# cell's place, so they need no entry here.
 [frozen]
 start  = "build/flow/results/asap7/sumbing_mc/base/6_final.odb"
 keep   = ["placement", "clock_tree", "pins", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["eco_*", "u_cache/u_bank_arb/*"]
-reason = "the ECO replaces mc_bank_arb by the eco_ cells of the loss counter and the new grant logic, and removes the old arbiter's cells and the arbiter's buffers left without loads"
+except = [
+  "eco_*",
+  "u_cache/u_bank_arb/*",
+  "u_cache/u_window/place8622",
+  "u_cache/u_window/place8809",
+  "u_cache/u_window/load_slew11146",
+  "u_cache/u_window/wire11147",
+  "u_cache/u_window/u_bank3/place8623",
+  "u_cache/u_window/u_bank7/place8808",
+  "clone11231",
+]
+reason = "the ECO replaces mc_bank_arb by the eco_ cells of the loss counter and the new grant logic, and removes the old arbiter's cells and the buffers left without loads"
 
 # ============================================================================
 # Modes

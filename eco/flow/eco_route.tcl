@@ -367,12 +367,7 @@ puts "eco_route: [llength $removed] cells removed ($missing absent already), [di
 # Sweep
 # =============================================================================
 # Buffers and gates that the flow added on the old nets are left without
-# loads. Each one inside mc_bank_arb goes, back through its fan-in, as long
-# as nothing reads it. One outside stays in place with its inputs driven and
-# its output open, because its name follows from the base run: on runs r16
-# and r17 the same inverter was clone11230 and clone11231, and the frozen
-# check could only name it from one run.
-set sweep_scope "$::env(ECO_SCOPE)/"
+# loads. Each goes, back through its fan-in, as long as nothing reads it.
 proc has_loads { net } {
   if { [llength [$net getBTerms]] > 0 } {
     return 1
@@ -386,7 +381,6 @@ proc has_loads { net } {
 }
 
 set swept {}
-set kept_idle {}
 set empty_nets {}
 set queue [dict keys $touched]
 while { [llength $queue] > 0 } {
@@ -405,10 +399,6 @@ while { [llength $queue] > 0 } {
   foreach inst $drivers {
     set master [[$inst getMaster] getName]
     if { [$inst isBlock] || [string match "*DF*" $master] || [dict exists $added [$inst getName]] } {
-      continue
-    }
-    if { [string first $sweep_scope [$inst getName]] != 0 } {
-      lappend kept_idle "[$inst getName] $master"
       continue
     }
     set idle 1
@@ -435,9 +425,6 @@ while { [llength $queue] > 0 } {
   }
 }
 puts "eco_route: [llength $swept] cells without loads swept"
-foreach entry [lsort -unique $kept_idle] {
-  puts "eco_route: kept without loads $entry"
-}
 foreach entry $swept {
   puts "eco_route: swept $entry"
 }
