@@ -33,9 +33,11 @@ repair stage                   21 min      5 buffers, 10 nets, one attempt, 0 ma
 fill, final report, GDS        4 min
 base judge (lane 1)            20 min      27 checks pass, electrical fails
 ECO layout (lane 2)            43 min      145 cells added or resized, 0 markers
-ECO judge (lane 2)             see below
-metal-only layout (lane 3)     see below
-metal-only judge (lane 3)      see below
+ECO judge (lane 2)             20 min      27 checks pass, frozen and electrical fail
+metal-only layout (lane 3)     24 min      stopped: one router marker on both layer
+                                           ranges (section 4)
+metal-only judge (lane 3)      not run
+``make signoff`` in all        1 h 11 min  all three lanes report a failure
 =============================  ==========  ==============================================
 
 The first ``make signoff``, at commit 8a1321c, was stopped after a minute:
@@ -108,3 +110,32 @@ undriven, and stopped on ``u_cache/bank_we[4]`` with no driver. It was
 reverted. The exceptions now name run r17's cells, and a release run must
 take them again from its own ECO stage. Every own check but
 ``clock_layers`` (89.9%, as the base revision) passed.
+
+4 Metal-only revision
+=====================
+
+The metal-only lane ran commit ee6fb21's stage on this run's ECO
+revision. Its edit chose the same twelve spares as on run r16 and changed
+25 nets. The routing session left one marker on M2 to M5 and the same one
+on M2 to M7, so the stage stopped and the lane reported a failure:
+
+::
+
+  violation type: Short
+          srcs: net:meco_fill_first_far net:net10815
+          bbox = (107.4190, 111.2760) - (107.4560, 111.2940) on Layer M2
+  meco-layout: no layer range routed the nets clean
+
+The short lies at a pin of the spare BUFx6f ``spare_bank_arb_buf_0``, where
+a held net's M2 wire, routed over the unused spare in the base revision,
+leaves its pin no access that the router may take. On run r16's layout
+the same spare routed clean. The stage does not yet keep the spares' pins
+free in the base routing, nor try the next spare of a kind when a marker
+stands on a spare's pin.
+
+5 What was not run
+==================
+
+The metal-only revision's ``signoff`` was not run, because its layout
+stopped. ``--release``, ``make views`` and the other DRC draws were not
+run on any revision of this run.
