@@ -54,6 +54,11 @@ r16   r16-spares.rst              ee6fb21     metal-     -84.6        -15.75  +6
                                   only)       sign-off
 r17   r17-three-lanes.rst         12a4dbc     GDS,       +10.4        0       +5.6      0      0         11,865
                                               sign-off
+r17   r17-three-lanes.rst         12a4dbc     ECO, GDS,  +11.5        0       +4.6      0      0         11,870
+                                  (ECO)       sign-off
+r17   r17-three-lanes.rst         ee6fb21     metal-     n/a          n/a     n/a       n/a    1 router  n/a
+                                  (metal-     only,                                    marker
+                                  only)       stopped
 ====  ==========================  ==========  =========  ===========  ======  ========  =====  ========  ==========
 
 For runs r08 and r10 to r15 the figures are the ``signoff`` command's, with
