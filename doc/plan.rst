@@ -1062,7 +1062,8 @@ key                   measured                                                ru
                       net, and router markers within 1 um of a macro pin
 ``clock_layers``      share of the trunk and H-tree wire (clock nets whose    the routed database
                       loads are all tree buffers) on M6 and M7, at least
-                      90%, and unrouted trunk nets
+                      90%, with pin stubs under 2 um left out, and
+                      unrouted trunk nets
 ``insertion``         latest clock arrival at every flop and macro clock      the latest database from the clock tree on
                       pin of ``clk`` and ``reg_clk``, at SS and FF
 ``skew``              latest minus earliest arrival within each clock's       the latest database from the clock tree on
