@@ -266,11 +266,11 @@ PINS = {"inv": ["A"], "buf": ["A"], "nand2": ["A", "B"], "nor2": ["A", "B"], "or
 BIT_FLOP = "spare_bank_arb_flop"
 
 
-def free_spares(block):
+def free_spares(block, avoid):
     spares = {}
     for inst in block.getInsts():
         name = inst.getName()
-        if not name.startswith("spare_"):
+        if not name.startswith("spare_") or name in avoid:
             continue
         kind = name.split("_")[-1] if not name.split("_")[-1].isdigit() else name.split("_")[-2]
         term = next((t for t in inst.getITerms() if t.isInputSignal()), None)
@@ -294,6 +294,7 @@ def main():
     parser.add_argument("--def", dest="def_out", help="edited layout as DEF, for the routing session")
     parser.add_argument("--nets", required=True, help="nets whose pins changed, written here")
     parser.add_argument("--spares", required=True, help="rewired spares, written here")
+    parser.add_argument("--avoid", help="spares that an earlier attempt could not reach, one name a line")
     parser.add_argument("--part", choices=["registers", "all"], default="all",
                         help="registers: the bit's register paths alone, for an estimate on the base revision")
     args = parser.parse_args()
@@ -323,7 +324,11 @@ def main():
     taps["rdata2_old"] = taps["rdata2_pin"].getNet()
 
     # Spares, nearest to where each gate is sought
-    spares = free_spares(block)
+    avoid = set()
+    if args.avoid:
+        with open(args.avoid) as handle:
+            avoid = {line.strip() for line in handle if line.strip()}
+    spares = free_spares(block, avoid)
     signals = {name: net for name, net in taps.items() if isinstance(net, odb.dbNet)}
     register_points = [location(driver(taps[name]).getInst()) for name in ("strobe_n", "page_n", "word_n")]
     register_points.append(location(taps["rdata2_pin"].getInst()))

@@ -9,6 +9,9 @@ import sys
 import odb
 from openroad import Design, Tech
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import meco_markers  # noqa: E402
+
 
 def plain(name):
     return name.replace("\\", "")
@@ -38,6 +41,23 @@ def hold(net):
         odb.dbWire_destroy(wire)
     net.setSpecial()
     return shapes
+
+
+def blockages(block, path):
+    """Obstructions where an earlier attempt left a marker."""
+    tech = block.getDataBase().getTech()
+    count = 0
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            layer = tech.findLayer(fields[0])
+            if layer is None:
+                sys.exit(f"meco_route: no layer {fields[0]} in {path}")
+            odb.dbObstruction_create(block, layer, *[int(value) for value in fields[1:5]])
+            count += 1
+    return count
 
 
 def main():
@@ -76,6 +96,9 @@ def main():
     if missing:
         sys.exit(f"meco_route: {len(missing)} rewired nets not in the DEF, {sorted(missing)[:3]}")
     print(f"meco_route: {held} nets held as special wiring ({shapes} shapes), {len(found)} nets to route")
+    blocks = os.environ.get("MECO_BLOCKS", "")
+    if blocks:
+        print(f"meco_route: {blockages(block, blocks)} obstructions from earlier attempts")
 
     design.evalTclString(f"set_thread_count {threads}")
     design.evalTclString(f"set_routing_layers -signal {layers}")
@@ -86,6 +109,12 @@ def main():
         sys.exit("meco_route: detailed routing wrote no marker report")
     with open(drc_report) as handle:
         markers = len(re.findall(r"violation type:", handle.read()))
+    if markers and blocks:
+        avoid, added = meco_markers.feedback(
+            meco_markers.read(drc_report), meco_markers.rewired_spares(block, rewired, "spare_bank_arb_flop"),
+            block.getDbUnitsPerMicron(), os.environ["MECO_AVOID"], blocks)
+        print(f"meco_route: next attempt avoids {len(avoid)} spares {' '.join(avoid)}, "
+              f"adds {len(added)} obstructions")
     unrouted = [plain(n.getName()) for n in block.getNets()
                 if plain(n.getName()) in rewired and n.getWire() is None and n.getITermCount() > 1]
     print(f"meco_route: {markers} router markers, {len(unrouted)} rewired nets without a wire")
