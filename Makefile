@@ -238,7 +238,9 @@ SIGNOFF_STATUS := $(ROOT)/build/signoff/status
 
 # The base revision is made first with one job, since the flow's stages
 # and ORFS's own steps assume that order. Only the lanes run side by side,
-# and each of them calls make with one job again.
+# and each of them calls make with one job again. The layout stages run
+# with -S, because the -k of the lanes would otherwise carry on past a
+# failed step (run r18 went from a failed ECO route to its fill step).
 signoff:
 	rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
 	$(call stage_time,signoff start)
@@ -266,7 +268,7 @@ signoff-base: final
 
 lane-eco: final
 	$(call stage_time,eco layout start)
-	$(MAKE) --no-print-directory -j1 eco || { echo 1 > $(SIGNOFF_STATUS)/eco; exit 1; }
+	$(MAKE) --no-print-directory -S -j1 eco || { echo 1 > $(SIGNOFF_STATUS)/eco; exit 1; }
 	$(call stage_time,eco layout end)
 
 signoff-eco: lane-eco
@@ -280,7 +282,7 @@ signoff-eco: lane-eco
 
 lane-meco: lane-eco
 	$(call stage_time,meco layout start)
-	$(MAKE) --no-print-directory -j1 meco || { echo 1 > $(SIGNOFF_STATUS)/meco; exit 1; }
+	$(MAKE) --no-print-directory -S -j1 meco || { echo 1 > $(SIGNOFF_STATUS)/meco; exit 1; }
 	$(call stage_time,meco layout end)
 
 signoff-meco: lane-meco

@@ -26,8 +26,8 @@ gds   = "build/flow/results/asap7/sumbing_mc/eco/6_final.gds"
 # arbiter's cells. Buffers and gate copies outside the arbiter that the
 # patch leaves without loads are removed as well. Their names follow from
 # the base run, so the list below is the removed lines of the stage's
-# eco_cells.txt on run r17's database, and a release run takes them again
-# from its own ECO stage. The stage's threshold-voltage swaps keep each
+# eco_cells.txt on run r18's database, which a run of the same base
+# scripts repeats exactly. The stage's threshold-voltage swaps keep each
 # cell's place, so they need no entry here.
 [frozen]
 start  = "build/flow/results/asap7/sumbing_mc/base/6_final.odb"
@@ -42,7 +42,7 @@ except = [
   "u_cache/u_window/wire11147",
   "u_cache/u_window/u_bank3/place8623",
   "u_cache/u_window/u_bank7/place8808",
-  "clone11231",
+  "clone11232",
 ]
 reason = "the ECO replaces mc_bank_arb by the eco_ cells of the loss counter and the new grant logic, and removes the old arbiter's cells and the buffers left without loads"
 

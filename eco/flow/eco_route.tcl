@@ -318,6 +318,110 @@ proc source_net { words } {
   }
 }
 
+# The patch names a kept cell's pin as synthesis wired it. Repair may have
+# swapped the inputs of a commutative cell since: on run r18 the AND2 that
+# forms fill_done had fill_valid on A, where synthesis put it on B, and the
+# patch moved the last-beat flag instead of the grant. So the pin is taken
+# whose net, ahead of its buffers, is the old source that the patch gives.
+proc root_net { net } {
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" || ![is_buffer $driver] } {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "eco_route: buffer chain longer than 64 cells at [$net getName]"
+}
+
+proc has_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return 1
+    }
+  }
+  return [expr { [$net getBTermCount] > 0 }]
+}
+
+# Repair may also have copied the old source's gate (clone<N>), so that the
+# pin hangs on the copy: on run r18 an AO21 of mc_fill_q took fill_valid
+# from clone11232, a copy of its inverter.
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc input_roots { inst } {
+  set roots {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+      lappend roots [[root_net [$iterm getNet]] getId]
+    }
+  }
+  return [lsort -integer $roots]
+}
+
+proc same_source { net expected } {
+  if { [$net getId] == [$expected getId] } {
+    return 1
+  }
+  set copy [driver_of $net]
+  set original [driver_of $expected]
+  if { $copy eq "" || $original eq "" || ![string match "clone*" [$copy getName]] } {
+    return 0
+  }
+  set roots [input_roots $copy]
+  return [expr { [llength $roots] > 0 && $roots eq [input_roots $original] }]
+}
+
+proc old_source_pin { inst pin was } {
+  if { [lindex $was 0] eq "const" } {
+    return $pin
+  }
+  set candidates [list $pin]
+  foreach iterm [$inst getITerms] {
+    set other [[$iterm getMTerm] getName]
+    if { [$iterm isInputSignal] && $other ne $pin && [$iterm getNet] ne "NULL" } {
+      lappend candidates $other
+    }
+  }
+  foreach candidate $candidates {
+    set net [[$inst findITerm $candidate] getNet]
+    if { $net eq "NULL" } {
+      continue
+    }
+    set root [root_net $net]
+    if { $was eq "removed" } {
+      set matched [expr { ![has_driver $root] }]
+    } else {
+      set matched [same_source $root [root_net [source_net $was]]]
+    }
+    if { $matched } {
+      if { $candidate ne $pin } {
+        puts "eco_route: [$inst getName] $pin holds another net in the database, so $candidate is reconnected"
+      }
+      return $candidate
+    }
+  }
+  error "eco_route: no pin of [$inst getName] holds the old source of $pin ($was)"
+}
+
+set was [dict create]
+foreach line $lines {
+  if { [lindex $line 0] eq "was" } {
+    dict set was [lrange $line 2 3] [lrange $line 4 end]
+  }
+}
+
 # Connections
 set rewired 0
 set clock_pins {}
@@ -333,6 +437,10 @@ foreach line $lines {
         set inst [dict get $added $name]
       } else {
         set inst [db_inst $name]
+        if { ![dict exists $was [list $name $pin]] } {
+          error "eco_route: the patch gives no old source for $name $pin"
+        }
+        set pin [old_source_pin $inst $pin [dict get $was [list $name $pin]]]
         incr rewired
       }
       set iterm [$inst findITerm $pin]

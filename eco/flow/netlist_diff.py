@@ -278,10 +278,18 @@ def diff(base, eco, base_scope, eco_scope):
         if source == base_scope.source(old_bit) and (source[0] != "cell" or source[1] in kept):
             continue
         changed_outputs.append(label)
+        was = base_scope.source(old_bit)
+        if was[0] == "input":
+            was = base.source(base_scope.inputs[was[1]])
+        if was[0] == "cell":
+            was = f"cell {was[1]} {was[2]}" if was[1] in kept or not base_scope.inside(was[1]) else "removed"
+        else:
+            was = " ".join(str(part) for part in was)
         for name, pin in base_scope.loads(old_bit):
             if name == "port":
                 raise DiffError(f"output {label} of the instance drives port {pin}, which is not patched")
             connects.append(f"connect cell {name} {pin} {spell(source)}")
+            connects.append(f"was cell {name} {pin} {was}")
 
     removed = sorted(f"remove {name}" for name, cell in base.cells.items()
                      if base_scope.inside(name) and not BUFFER.match(cell["type"]) and name not in kept)
