@@ -658,7 +658,7 @@ the base revision, cycle for cycle.
 The change is made in metal with spare cells. The bit is the spare scan
 flop beside ``mc_bank_arb``, clocked by ``clk``. It has no asynchronous
 reset, so its reset is synchronous and is formed in its data input like
-that of the other core registers. Table 12 gives the cells, twelve gates
+that of the other core registers. Table 12 gives the cells, thirteen gates
 and the flop.
 
 ==========  =====  ===========================================================
@@ -677,6 +677,8 @@ inverter    1      ``STATUS`` write, inverted
 AO22        1      hold, or load from write data bit 2
 NAND2       1      synchronous reset, with ``rst_n``
 inverter    1      synchronous reset, output to the flop
+BUFx6f      1      fill count's top bit, driven from beside ``mc_fill_q`` to
+                   the NOR2
 NOR2        1      fill count's top bit and the bit both clear, for the forcing
                    term
 ==========  =====  ===========================================================
@@ -689,7 +691,10 @@ consumers ANDs three inverted terms: the fill count's top bit clear (an
 inverter of that bit), its two low bits not both set, and the refusal
 count below 3. The NOR2 of the count's top bit and the bit takes the
 inverter's place at all four, so the bit adds no gate in series with the
-conflict, and the count's path keeps one gate. That input had the most
-slack of the three, +55.5 ps at SS in run r16's ECO revision. The old read
+conflict. That input had the most slack of the three, +55.5 ps at SS in
+run r16's ECO revision. The top bit comes from a small inverter in
+``mc_fill_q``, and with the NOR2 alone that path missed by 84.6 ps in run r16, so a
+strong buffer beside ``mc_fill_q`` drives the long wire to the NOR2. The
+old inverter, left without loads, has its input tied low. The old read
 data bit 2 is 0 whenever ``STATUS`` is selected, so the AO22 passes it
 unchanged for every other address.

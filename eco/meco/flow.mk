@@ -15,16 +15,21 @@ MECO_CORES   ?= 4
 
 # The routes first take the layers up to the highest one that the rewired
 # nets' old wires used, since those masks change in any case, and go up to
-# M7 only from the fourth of six attempts. On run r16 a first try on M2 to
+# M7 only in the last two of eight attempts. On run r16 a first try on M2 to
 # M4 alone stretched the fill count's top bit to 22.7 fF and lost 157 ps.
 # Each attempt's markers, from the router or from the check of the spliced
 # database, feed the next: a short on a spare's pin under a held wire
-# (run r17) takes another spare of that kind, and any other marker becomes
-# an obstruction on its layer. The router of the routing session does not
-# weigh corner spacing against special wiring, so such markers show only in
-# the check (run r16: 20 at sign-off). Letting the router move a held net
-# instead made it route that net again from nothing, and it found no path
-# for one in the rotation band (DRT-0255).
+# (run r17) takes another spare of that kind and starts again from the
+# edit, and any other marker becomes an obstruction on its layer. The next
+# attempt then routes only the rewired nets in the markers, on the spliced
+# database, where the others keep their routes, since a full route again
+# brought new markers elsewhere. The last spliced database is spliced once
+# more into the edited one, so that the record compares with the ECO
+# revision. The router of the routing session does not weigh corner
+# spacing against special wiring, so such markers show only in the check
+# (run r16: 20 at sign-off). Letting the router move a held net instead
+# made it route that net again from nothing, and it found no path for one
+# in the rotation band (DRT-0255).
 
 MECO_STAMPS := $(FLOW_WORK)/stamps/meco
 MECO_KEY    := $(shell $(KEY) --after $(ECO_KEY) \
@@ -72,35 +77,53 @@ meco-layout:
 	: > $(MECO_RESULTS)/meco_avoid.txt
 	: > $(MECO_RESULTS)/meco_blocks.txt
 	clean=""; \
-	for attempt in 1 2 3 4 5 6; do \
-	  (cd $(ROOT)/eco/meco/flow && $(OPENROAD_PY) meco_edit.py $(ECO_RESULTS)/6_final.odb \
-	    $(MECO_RESULTS)/6_meco_edit.odb --def $(MECO_RESULTS)/6_meco_edit.def \
-	    --nets $(MECO_RESULTS)/meco_nets.txt --spares $(MECO_REPORTS)/meco_spares.txt \
-	    --avoid $(MECO_RESULTS)/meco_avoid.txt 2>&1 | tee $(MECO_LOGS)/6_meco_edit_$$attempt.log) || exit 1; \
+	full=1; \
+	for attempt in 1 2 3 4 5 6 7 8; do \
+	  avoided=$$(wc -l < $(MECO_RESULTS)/meco_avoid.txt); \
+	  if (( full )); then \
+	    (cd $(ROOT)/eco/meco/flow && $(OPENROAD_PY) meco_edit.py $(ECO_RESULTS)/6_final.odb \
+	      $(MECO_RESULTS)/6_meco_edit.odb --def $(MECO_RESULTS)/6_meco_edit.def \
+	      --nets $(MECO_RESULTS)/meco_nets.txt --spares $(MECO_REPORTS)/meco_spares.txt \
+	      --avoid $(MECO_RESULTS)/meco_avoid.txt 2>&1 | tee $(MECO_LOGS)/6_meco_edit_$$attempt.log) || exit 1; \
+	    def=$(MECO_RESULTS)/6_meco_edit.def; nets=$(MECO_RESULTS)/meco_nets.txt; from=$(MECO_RESULTS)/6_meco_edit.odb; \
+	    used=""; \
+	  else \
+	    def=$(MECO_RESULTS)/6_meco_next.def; nets=$(MECO_RESULTS)/meco_again.txt; from=$(MECO_RESULTS)/6_meco_spliced.odb; \
+	  fi; \
 	  layers=M2-$$(cat $(MECO_RESULTS)/meco_nets.txt.top); \
-	  if (( attempt > 3 )); then layers=M2-M7; fi; \
+	  if (( attempt > 6 )); then layers=M2-M7; fi; \
 	  stem=6_meco_route_$$attempt; \
-	  echo "meco-layout: attempt $$attempt on $$layers, $$(wc -l < $(MECO_RESULTS)/meco_blocks.txt) obstructions, avoiding $$(wc -l < $(MECO_RESULTS)/meco_avoid.txt) spares"; \
-	  MECO_DEF=$(MECO_RESULTS)/6_meco_edit.def MECO_NETS=$(MECO_RESULTS)/meco_nets.txt \
+	  echo "meco-layout: attempt $$attempt on $$layers, $$(wc -l < $$nets) nets, $$(wc -l < $(MECO_RESULTS)/meco_blocks.txt) obstructions, avoiding $$avoided spares"; \
+	  MECO_DEF=$$def MECO_NETS=$$nets \
 	    MECO_ROUTED=$(MECO_RESULTS)/$$stem.odb MECO_DRC=$(MECO_REPORTS)/$$stem.drc.rpt MECO_LAYERS=$$layers \
 	    MECO_BLOCKS=$(MECO_RESULTS)/meco_blocks.txt MECO_AVOID=$(MECO_RESULTS)/meco_avoid.txt \
-	    $(call meco_run,eco/meco/flow/meco_route.py,$$stem) || continue; \
-	  grep -q "meco_route: 0 router markers, 0 rewired nets without a wire" $(MECO_LOGS)/$$stem.log || continue; \
-	  (cd $(ROOT)/eco/meco/flow && $(OPENROAD_PY) meco_splice.py $(MECO_RESULTS)/6_meco_edit.odb \
-	    $(MECO_RESULTS)/$$stem.odb $(MECO_RESULTS)/6_1_fill.odb --nets $(MECO_RESULTS)/meco_nets.txt \
-	    --record $(MECO_REPORTS)/meco_masks.txt 2>&1 | tee $(MECO_LOGS)/6_meco_splice_$$attempt.log) || exit 1; \
-	  MECO_SPLICED=$(MECO_RESULTS)/6_1_fill.odb MECO_NETS=$(MECO_RESULTS)/meco_nets.txt \
-	    MECO_CHECK=$(MECO_REPORTS)/6_meco_check_$$attempt.rpt \
+	    $(call meco_run,eco/meco/flow/meco_route.py,$$stem); \
+	  if ! grep -q "meco_route: 0 router markers, 0 rewired nets without a wire" $(MECO_LOGS)/$$stem.log; then \
+	    if (( $$(wc -l < $(MECO_RESULTS)/meco_avoid.txt) > avoided )); then full=1; fi; \
+	    continue; \
+	  fi; \
+	  used="$$used $$stem"; \
+	  (cd $(ROOT)/eco/meco/flow && $(OPENROAD_PY) meco_splice.py $$from \
+	    $(MECO_RESULTS)/$$stem.odb $(MECO_RESULTS)/6_meco_spliced.odb --nets $$nets \
+	    --record $(MECO_REPORTS)/6_meco_splice_$$attempt.txt 2>&1 | tee $(MECO_LOGS)/6_meco_splice_$$attempt.log) || exit 1; \
+	  MECO_SPLICED=$(MECO_RESULTS)/6_meco_spliced.odb MECO_NETS=$(MECO_RESULTS)/meco_nets.txt \
+	    MECO_CHECK=$(MECO_REPORTS)/6_meco_check_$$attempt.rpt MECO_AGAIN=$(MECO_RESULTS)/meco_again.txt \
+	    MECO_NEXT_DEF=$(MECO_RESULTS)/6_meco_next.def \
 	    MECO_BLOCKS=$(MECO_RESULTS)/meco_blocks.txt MECO_AVOID=$(MECO_RESULTS)/meco_avoid.txt \
 	    $(call meco_run,eco/meco/flow/meco_check.py,6_meco_check_$$attempt) || exit 1; \
 	  if grep -q "meco_check: .* rewired nets checked, 0 markers on them" $(MECO_LOGS)/6_meco_check_$$attempt.log; then \
 	    clean=$$attempt; break; \
 	  fi; \
+	  full=0; \
+	  if (( $$(wc -l < $(MECO_RESULTS)/meco_avoid.txt) > avoided )); then full=1; fi; \
 	done; \
 	test -n "$$clean" || { echo "meco-layout: no attempt routed the nets clean"; exit 1; }; \
-	cp $(MECO_LOGS)/6_meco_route_$$clean.log $(MECO_LOGS)/5_2_meco_route.log; \
-	cp $(MECO_REPORTS)/6_meco_route_$$clean.drc.rpt $(MECO_REPORTS)/5_route_meco_drc.rpt; \
-	cp $(MECO_REPORTS)/6_meco_check_$$clean.rpt $(MECO_REPORTS)/meco_check.rpt
+	cp $(MECO_REPORTS)/6_meco_check_$$clean.rpt $(MECO_REPORTS)/meco_check.rpt; \
+	for stem in $$used; do cat $(MECO_LOGS)/$$stem.log; done > $(MECO_LOGS)/5_2_meco_route.log; \
+	for stem in $$used; do cat $(MECO_REPORTS)/$$stem.drc.rpt; done > $(MECO_REPORTS)/5_route_meco_drc.rpt
+	cd $(ROOT)/eco/meco/flow && $(OPENROAD_PY) meco_splice.py $(MECO_RESULTS)/6_meco_edit.odb \
+	  $(MECO_RESULTS)/6_meco_spliced.odb $(MECO_RESULTS)/6_1_fill.odb --nets $(MECO_RESULTS)/meco_nets.txt \
+	  --record $(MECO_REPORTS)/meco_masks.txt 2>&1 | tee $(MECO_LOGS)/6_meco_splice.log
 	cp $(ECO_RESULTS)/5_route.sdc $(MECO_RESULTS)/5_route.sdc
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(MECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_RESULTS)/scan_chains.txt $(MECO_RESULTS)/scan_chains.txt

@@ -73,10 +73,24 @@ def main():
             handle.write(f"{kind}/{layer}: {' and '.join(sorted(nets))} at "
                          f"{box[0]:.3f} {box[1]:.3f} {box[2]:.3f} {box[3]:.3f} um\n")
     print(f"meco_check: {checked} rewired nets checked, {len(markers)} markers on them")
+
+    # The rewired nets in the markers are routed again in the next attempt,
+    # from this database, where every other rewired net keeps its route.
+    by_plain = {meco_markers.plain(net.getName()): net.getName() for net in block.getNets()
+                if meco_markers.plain(net.getName()) in rewired}
+    again = sorted({by_plain[name] for _, nets, _, _ in markers for name in nets if name in by_plain})
+    if os.environ.get("MECO_AGAIN"):
+        with open(os.environ["MECO_AGAIN"], "w") as handle:
+            for name in again:
+                handle.write(f"{name}\n")
+    if again and os.environ.get("MECO_NEXT_DEF"):
+        design.evalTclString(f"write_def {os.environ['MECO_NEXT_DEF']}")
+        meco_markers.sanitize_def(os.environ["MECO_NEXT_DEF"])
     if markers and os.environ.get("MECO_BLOCKS"):
         avoid, added = meco_markers.feedback(
-            sorted(markers), meco_markers.rewired_spares(block, rewired, "spare_bank_arb_flop"), dbu,
-            os.environ["MECO_AVOID"], os.environ["MECO_BLOCKS"])
+            sorted(markers), meco_markers.rewired_spares(block, rewired), dbu,
+            os.environ["MECO_AVOID"], os.environ["MECO_BLOCKS"], fixed=("spare_bank_arb_flop",),
+            cell_boxes=meco_markers.rewired_cells(block, rewired))
         print(f"meco_check: next attempt avoids {len(avoid)} spares {' '.join(avoid)}, "
               f"adds {len(added)} obstructions")
 

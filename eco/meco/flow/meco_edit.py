@@ -3,10 +3,14 @@
 # =============================================================================
 
 import argparse
+import os
 import sys
 
 import odb
 from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import meco_markers  # noqa: E402
 
 
 class EditError(Exception):
@@ -232,6 +236,7 @@ def arbiter_taps(block):
         raise EditError(f"expected one inverted input shared by the force term's consumers, found {len(found)}")
     inverter = driver(found[0]).getInst()
     taps["count_top"] = inverter.findITerm("A").getNet()
+    taps["count_inverter"] = inverter
     taps["force_pins"] = loads(found[0])
     return taps
 
@@ -247,6 +252,10 @@ def arbiter_taps(block):
 # two signals that cross between mc_regs and mc_bank_arb leave through a
 # spare BUFx6f, because a NOR2x1 or INVx1 on about 70 um of wire gave 292
 # and 295 ps of slew in the estimate on run r16, against the 320 ps limit.
+# The count's top bit comes from an INVx1 in mc_fill_q, in the AXI band. On
+# run r16's ECO revision that inverter drove the long wire to the NOR2 by
+# the arbiter with 284 ps of slew, and the force term missed by 84.6 ps, so
+# a spare BUFx6f beside mc_fill_q now drives that wire.
 GATES = [
     ("strobe_page_n",    "or2",   ["strobe_n", "page_n"],                                          "registers"),
     ("status_write",     "nor2",  ["strobe_page_n", "word_n"],                                     "registers"),
@@ -259,7 +268,8 @@ GATES = [
     ("next",             "ao22",  ["status_write_far", "wdata2", "status_write_n", "fill_first"],  "flop"),
     ("next_reset_n",     "nand2", ["reset_n", "next"],                                             "flop"),
     ("fill_first_d",     "inv",   ["next_reset_n"],                                                "flop"),
-    ("force_n",          "nor2",  ["count_top", "fill_first"],                                     "arbiter"),
+    ("count_top_far",    "buf",   ["count_top"],                                                   "count"),
+    ("force_n",          "nor2",  ["count_top_far", "fill_first"],                                 "arbiter"),
 ]
 PINS = {"inv": ["A"], "buf": ["A"], "nand2": ["A", "B"], "nor2": ["A", "B"], "or2": ["A", "B"],
         "ao22": ["A1", "A2", "B1", "B2"]}
@@ -335,6 +345,7 @@ def main():
     aims = {"registers": register_points, "flop": [location(flop)]}
     if args.part == "all":
         aims["arbiter"] = [location(t.getInst()) for t in taps["force_pins"]]
+        aims["count"] = [location(driver(source(taps["count_top"])).getInst())]
     chosen = []
     for output, kind, names, aim in GATES:
         if aim not in aims:
@@ -380,6 +391,24 @@ def main():
             term.disconnect()
             term.connect(signals["force_n"])
 
+        # The old inverter of the count's top bit has no loads left. Its
+        # input goes to the nearest spare tie-low cell, so that the top bit's
+        # wire no longer runs to the arbiter.
+        old = taps["count_inverter"]
+        x, y = location(old)
+        ties = [inst for inst in block.getInsts()
+                if inst.getName().startswith("spare_") and inst.getMaster().getName().startswith("TIELO")]
+        if not ties:
+            raise EditError("no spare tie-low cell")
+        tie = min(ties, key=lambda inst: abs(location(inst)[0] - x) + abs(location(inst)[1] - y))
+        tie_net = next((t.getNet() for t in tie.getITerms() if t.isOutputSignal()), None)
+        if tie_net is None:
+            raise EditError(f"{tie.getName()} drives no net")
+        tie_net.setDoNotTouch(False)
+        old.findITerm("A").disconnect()
+        old.findITerm("A").connect(tie_net)
+        print(f"meco_edit: {old.getName()} input tied low by {tie.getName()}")
+
     # Nets whose pins changed
     changed = []
     for net in block.getNets():
@@ -414,15 +443,9 @@ def main():
     print(f"meco_edit: {len(chosen)} spare gates and {BIT_FLOP} rewired, {len(changed)} nets changed")
 
     odb.write_db(block.getDataBase(), args.output)
-    # The DEF reader refuses the soft partial blockage over mc_bank_arb as
-    # the writer puts it (DEFPARS-6543), so it is written as partial alone.
-    # The routing session does not place, and the database keeps it as it was.
     if args.def_out:
         design.evalTclString(f"write_def {args.def_out}")
-        with open(args.def_out) as handle:
-            text = handle.read()
-        with open(args.def_out, "w") as handle:
-            handle.write(text.replace("- PLACEMENT + SOFT + PARTIAL", "- PLACEMENT + PARTIAL"))
+        meco_markers.sanitize_def(args.def_out)
 
 
 if __name__ == "__main__":

@@ -17,37 +17,63 @@ def plain(name):
     return name.replace("\\", "")
 
 
-def read(path):
-    """Markers of a detailed router report: type, nets, layer and box in um."""
+def read(path, obstructed=None):
+    """Markers of a detailed router report: type, nets, layer and box in um.
+    Markers against an obstruction go to the obstructed list, if given."""
     with open(path) as handle:
         text = handle.read()
     markers = []
     for found in MARKER.finditer(text):
         nets = {plain(item[4:]) for item in found["sources"].split() if item.startswith("net:")}
         box = tuple(float(found[key]) for key in ("x0", "y0", "x1", "y1"))
+        if obstructed is not None and "obstruction:" in found["sources"]:
+            obstructed.append((found["layer"], box))
+            continue
         markers.append((found["type"].strip(), frozenset(nets), found["layer"], box))
-    if text.count("violation type:") != len(markers):
+    if text.count("violation type:") != len(markers) + len(obstructed or []):
         raise ValueError(f"{path}: {text.count('violation type:')} markers, {len(markers)} read")
     return markers
+
+
+def lift(blocks_path, obstructed, dbu):
+    """Takes away the obstructions that a route ran into, since they stood
+    at a pin's access or on the only way through. Returns how many."""
+    with open(blocks_path) as handle:
+        lines = [line for line in handle if line.strip()]
+    kept = []
+    for line in lines:
+        fields = line.split()
+        box = tuple(int(value) / dbu for value in fields[1:5])
+        if any(layer == fields[0] and touches(box, other) for layer, other in obstructed):
+            continue
+        kept.append(line)
+    with open(blocks_path, "w") as handle:
+        handle.writelines(kept)
+    return len(lines) - len(kept)
 
 
 def touches(box, other):
     return box[0] <= other[2] and other[0] <= box[2] and box[1] <= other[3] and other[1] <= box[3]
 
 
-def feedback(markers, spare_boxes, dbu, avoid_path, blocks_path):
+def feedback(markers, spare_boxes, dbu, avoid_path, blocks_path, fixed=(), cell_boxes=()):
     """A short on a rewired spare means that its pin cannot be reached under
-    the held wires, so the next attempt takes another spare of that kind.
-    Any other marker becomes an obstruction on its layer, which keeps the
-    next route off that spot. Both files are appended."""
+    the held wires, so the next attempt takes another spare of that kind
+    (never one of the fixed cells, such as the bit's flop). Any other
+    marker becomes an obstruction on its layer, which keeps the next route
+    off that spot, except over a cell with a pin on a rewired net, where an
+    obstruction would take the pin's access away. Both files are appended."""
     avoid = set()
     blocks = set()
     for kind, nets, layer, box in markers:
         spares = [name for name, spare_box in spare_boxes.items() if touches(box, spare_box)]
-        if kind == "Short" and spares:
-            avoid.update(spares)
+        if kind == "Short" and any(name not in fixed for name in spares):
+            avoid.update(name for name in spares if name not in fixed)
             continue
-        blocks.add((layer, *[round((value + sign * BLOAT) * dbu) for value, sign in zip(box, (-1, -1, 1, 1))]))
+        bloated = tuple(value + sign * BLOAT for value, sign in zip(box, (-1, -1, 1, 1)))
+        if any(touches(bloated, other) for other in (*spare_boxes.values(), *cell_boxes)):
+            continue
+        blocks.add((layer, *[round(value * dbu) for value in bloated]))
     with open(avoid_path, "a") as handle:
         for name in sorted(avoid):
             handle.write(f"{name}\n")
@@ -57,17 +83,39 @@ def feedback(markers, spare_boxes, dbu, avoid_path, blocks_path):
     return sorted(avoid), sorted(blocks)
 
 
-def rewired_spares(block, rewired, keep):
-    """Boxes, in um, of the spare gates that drive rewired nets, the named
-    cell (the bit's flop, which has no alternative) left out."""
+def rewired_spares(block, rewired):
+    """Boxes, in um, of the spare cells that drive rewired nets."""
     dbu = block.getDbUnitsPerMicron()
     boxes = {}
     for inst in block.getInsts():
         name = inst.getName()
-        if not name.startswith("spare_") or name == keep or inst.getMaster().getName().startswith("TIE"):
+        if not name.startswith("spare_") or inst.getMaster().getName().startswith("TIE"):
             continue
         if any(term.getNet() is not None and plain(term.getNet().getName()) in rewired
                for term in inst.getITerms() if term.isOutputSignal()):
             box = inst.getBBox()
             boxes[name] = (box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu)
+    return boxes
+
+
+def sanitize_def(path):
+    """The DEF reader refuses the soft partial blockage over mc_bank_arb as
+    the writer puts it (DEFPARS-6543), so it is written as partial alone.
+    The routing session does not place, and the database keeps it as it was."""
+    with open(path) as handle:
+        text = handle.read()
+    with open(path, "w") as handle:
+        handle.write(text.replace("- PLACEMENT + SOFT + PARTIAL", "- PLACEMENT + PARTIAL"))
+
+
+def rewired_cells(block, rewired):
+    """Boxes, in um, of every cell with a pin on a rewired net."""
+    dbu = block.getDbUnitsPerMicron()
+    boxes = []
+    for net in block.getNets():
+        if plain(net.getName()) not in rewired:
+            continue
+        for term in net.getITerms():
+            box = term.getInst().getBBox()
+            boxes.append((box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu))
     return boxes

@@ -110,11 +110,15 @@ def main():
     with open(drc_report) as handle:
         markers = len(re.findall(r"violation type:", handle.read()))
     if markers and blocks:
+        dbu = block.getDbUnitsPerMicron()
+        obstructed = []
+        found_markers = meco_markers.read(drc_report, obstructed)
+        lifted = meco_markers.lift(blocks, obstructed, dbu)
         avoid, added = meco_markers.feedback(
-            meco_markers.read(drc_report), meco_markers.rewired_spares(block, rewired, "spare_bank_arb_flop"),
-            block.getDbUnitsPerMicron(), os.environ["MECO_AVOID"], blocks)
+            found_markers, meco_markers.rewired_spares(block, rewired), dbu, os.environ["MECO_AVOID"], blocks,
+            fixed=("spare_bank_arb_flop",), cell_boxes=meco_markers.rewired_cells(block, rewired))
         print(f"meco_route: next attempt avoids {len(avoid)} spares {' '.join(avoid)}, "
-              f"adds {len(added)} obstructions")
+              f"lifts {lifted} obstructions, adds {len(added)}")
     unrouted = [plain(n.getName()) for n in block.getNets()
                 if plain(n.getName()) in rewired and n.getWire() is None and n.getITermCount() > 1]
     print(f"meco_route: {markers} router markers, {len(unrouted)} rewired nets without a wire")

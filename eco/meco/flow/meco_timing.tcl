@@ -70,7 +70,7 @@ close $handle
 
 # The two paths named by the plan, in full
 foreach {name signal} $spares {
-  if { $signal in {fill_first_n fill_first_d} } {
+  if { $signal in {fill_first_n fill_first_d force_n} } {
     set handle [open $report a]
     puts $handle "\n=== $signal ($name)"
     close $handle
