@@ -15,7 +15,7 @@ MECO_CORES   ?= 4
 
 # The routes first take the layers up to the highest one that the rewired
 # nets' old wires used, since those masks change in any case, and go up to
-# M7 only in the last two of eight attempts. On run r16 a first try on M2 to
+# M7 only in the last three of ten attempts. On run r16 a first try on M2 to
 # M4 alone stretched the fill count's top bit to 22.7 fF and lost 157 ps.
 # Each attempt's markers, from the router or from the check of the spliced
 # database, feed the next: a short on a spare's pin under a held wire
@@ -76,9 +76,10 @@ meco-layout:
 	mkdir -p $(MECO_RESULTS) $(MECO_REPORTS) $(MECO_LOGS)
 	: > $(MECO_RESULTS)/meco_avoid.txt
 	: > $(MECO_RESULTS)/meco_blocks.txt
+	: > $(MECO_RESULTS)/meco_seen.txt
 	clean=""; \
 	full=1; \
-	for attempt in 1 2 3 4 5 6 7 8; do \
+	for attempt in 1 2 3 4 5 6 7 8 9 10; do \
 	  avoided=$$(wc -l < $(MECO_RESULTS)/meco_avoid.txt); \
 	  if (( full )); then \
 	    (cd $(ROOT)/eco/meco/flow && $(OPENROAD_PY) meco_edit.py $(ECO_RESULTS)/6_final.odb \
@@ -91,7 +92,7 @@ meco-layout:
 	    def=$(MECO_RESULTS)/6_meco_next.def; nets=$(MECO_RESULTS)/meco_again.txt; from=$(MECO_RESULTS)/6_meco_spliced.odb; \
 	  fi; \
 	  layers=M2-$$(cat $(MECO_RESULTS)/meco_nets.txt.top); \
-	  if (( attempt > 6 )); then layers=M2-M7; fi; \
+	  if (( attempt > 7 )); then layers=M2-M7; fi; \
 	  stem=6_meco_route_$$attempt; \
 	  echo "meco-layout: attempt $$attempt on $$layers, $$(wc -l < $$nets) nets, $$(wc -l < $(MECO_RESULTS)/meco_blocks.txt) obstructions, avoiding $$avoided spares"; \
 	  MECO_DEF=$$def MECO_NETS=$$nets \
@@ -108,7 +109,7 @@ meco-layout:
 	    --record $(MECO_REPORTS)/6_meco_splice_$$attempt.txt 2>&1 | tee $(MECO_LOGS)/6_meco_splice_$$attempt.log) || exit 1; \
 	  MECO_SPLICED=$(MECO_RESULTS)/6_meco_spliced.odb MECO_NETS=$(MECO_RESULTS)/meco_nets.txt \
 	    MECO_CHECK=$(MECO_REPORTS)/6_meco_check_$$attempt.rpt MECO_AGAIN=$(MECO_RESULTS)/meco_again.txt \
-	    MECO_NEXT_DEF=$(MECO_RESULTS)/6_meco_next.def \
+	    MECO_NEXT_DEF=$(MECO_RESULTS)/6_meco_next.def MECO_SEEN=$(MECO_RESULTS)/meco_seen.txt \
 	    MECO_BLOCKS=$(MECO_RESULTS)/meco_blocks.txt MECO_AVOID=$(MECO_RESULTS)/meco_avoid.txt \
 	    $(call meco_run,eco/meco/flow/meco_check.py,6_meco_check_$$attempt) || exit 1; \
 	  if grep -q "meco_check: .* rewired nets checked, 0 markers on them" $(MECO_LOGS)/6_meco_check_$$attempt.log; then \

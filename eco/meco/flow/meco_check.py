@@ -90,7 +90,7 @@ def main():
         avoid, added = meco_markers.feedback(
             sorted(markers), meco_markers.rewired_spares(block, rewired), dbu,
             os.environ["MECO_AVOID"], os.environ["MECO_BLOCKS"], fixed=("spare_bank_arb_flop",),
-            cell_boxes=meco_markers.rewired_cells(block, rewired))
+            cell_boxes=meco_markers.rewired_cells(block, rewired), seen_path=os.environ.get("MECO_SEEN"))
         print(f"meco_check: next attempt avoids {len(avoid)} spares {' '.join(avoid)}, "
               f"adds {len(added)} obstructions")
 

@@ -2,6 +2,7 @@
 # meco_markers.py : router markers turned into the next attempt's inputs
 # =============================================================================
 
+import os
 import re
 
 MARKER = re.compile(r"violation type: (?P<type>[^\n]*)\n\s*srcs: (?P<sources>[^\n]*)\n\s*"
@@ -56,24 +57,41 @@ def touches(box, other):
     return box[0] <= other[2] and other[0] <= box[2] and box[1] <= other[3] and other[1] <= box[3]
 
 
-def feedback(markers, spare_boxes, dbu, avoid_path, blocks_path, fixed=(), cell_boxes=()):
+def feedback(markers, spare_boxes, dbu, avoid_path, blocks_path, fixed=(), cell_boxes=(), seen_path=None):
     """A short on a rewired spare means that its pin cannot be reached under
     the held wires, so the next attempt takes another spare of that kind
     (never one of the fixed cells, such as the bit's flop). Any other
     marker becomes an obstruction on its layer, which keeps the next route
     off that spot, except over a cell with a pin on a rewired net, where an
-    obstruction would take the pin's access away. Both files are appended."""
+    obstruction would take the pin's access away. A marker seen before at
+    the same place, which the router's fixed choice of pin access brings
+    back, gets an obstruction of its own size there all the same. The
+    files are appended."""
+    seen = set()
+    if seen_path and os.path.exists(seen_path):
+        with open(seen_path) as handle:
+            seen = {line.strip() for line in handle if line.strip()}
     avoid = set()
     blocks = set()
+    places = []
     for kind, nets, layer, box in markers:
         spares = [name for name, spare_box in spare_boxes.items() if touches(box, spare_box)]
         if kind == "Short" and any(name not in fixed for name in spares):
             avoid.update(name for name in spares if name not in fixed)
             continue
+        place = " ".join([layer, *[str(round(value * dbu)) for value in box]])
+        places.append(place)
+        if place in seen:
+            blocks.add((layer, *[round(value * dbu) for value in box]))
+            continue
         bloated = tuple(value + sign * BLOAT for value, sign in zip(box, (-1, -1, 1, 1)))
         if any(touches(bloated, other) for other in (*spare_boxes.values(), *cell_boxes)):
             continue
         blocks.add((layer, *[round(value * dbu) for value in bloated]))
+    if seen_path:
+        with open(seen_path, "a") as handle:
+            for place in places:
+                handle.write(f"{place}\n")
     with open(avoid_path, "a") as handle:
         for name in sorted(avoid):
             handle.write(f"{name}\n")
