@@ -354,7 +354,7 @@ lock,design,bench`` at commit b8d8eeb.
 The spare cells of the base revision and the metal-only revision built on
 them were reviewed against the project at release 1.0. Table 4 gives the
 findings. Figures named by a run come from that run's record, and none of
-runs r16 and r17 is a release run.
+runs r16 to r18 is a release run.
 
 .. list-table::
    :header-rows: 1
@@ -379,9 +379,12 @@ runs r16 and r17 is a release run.
      - Run r16: the comparison left 94 spare flops free and passed, and the
        ECO revision's sign-off passed frozen and equiv with the exceptions
        of that run. Run r17's ECO stage removed a cell under another name,
-       so the exceptions must be taken from each release run's own ECO
-       stage; a stage that kept such cells stopped on an undriven input
-       and was reverted.
+       so the exceptions are taken from the base run that a release
+       repeats; a stage that kept such cells stopped on an undriven input
+       and was reverted. Run r18: the comparison also caught pins that
+       repair had swapped or moved to a gate copy (fixed at commit
+       8a31a03), and the ECO revision passed every check with run r18's
+       exceptions.
    * - S2
      - The ECO revision's keep list (placement, clock tree, pins, outline)
        does not see added cells or changed masters, so swaps, repair
@@ -418,7 +421,11 @@ runs r16 and r17 is a release run.
        paths read +41.1 ps and +23.6 ps, and the force term -84.6 ps, with
        its spares 12 to 15 um from the arbiter (run r16, three attempts).
        The arbiter's spare group now stands inside the kept area (commit
-       c429afd, not yet run).
+       c429afd), where run r18's estimate read +101.8 ps and +27.7 ps. The
+       force term's loss came from the INVx1 of the count's top bit driving
+       the long wire; with a spare BUFx6f beside ``mc_fill_q`` on it, run
+       r18's trial read +4.3 ps and +31.7 ps through every rewired spare,
+       not yet judged by a sign-off.
    * - S5
      - The landed incremental route rips up neighbouring nets, and the
        router moves neighbours and clock trunks even when fixed. A
@@ -432,7 +439,9 @@ runs r16 and r17 is a release run.
      - Run r16: 25 nets rerouted, masks M1 to M5 and V1 to V4, timing
        kept elsewhere. The routes broke corner spacing against the held
        wires (20 in sign-off's routing check), which the router does not
-       check against special wiring; open.
+       check against special wiring. The stage now checks the spliced
+       database with the router's checker and feeds the markers back; run
+       r18's trial ended on one marker after eight attempts; open.
    * - S6
      - Three revisions one after another take about 6 h 20 min on run
        r15's stage times.

@@ -59,6 +59,13 @@ r17   r17-three-lanes.rst         12a4dbc     ECO, GDS,  +11.5        0       +4
 r17   r17-three-lanes.rst         ee6fb21     metal-     n/a          n/a     n/a       n/a    1 router  n/a
                                   (metal-     only,                                    marker
                                   only)       stopped
+r18   r18-rehearsal.rst           bcf364d     GDS,       +20.0        0       +7.3      0      0         11,858
+                                              sign-off
+r18   r18-rehearsal.rst           8a31a03     ECO, GDS,  +15.6        0       +7.2      0      0         11,863
+                                  (ECO)       sign-off
+r18   r18-rehearsal.rst           5b80e2a     metal-     +4.3         n/a     +31.7     0      1 check   n/a
+                                  (metal-     only,      through                           marker
+                                  only)       stopped    spares
 ====  ==========================  ==========  =========  ===========  ======  ========  =====  ========  ==========
 
 For runs r08 and r10 to r15 the figures are the ``signoff`` command's, with
@@ -70,7 +77,9 @@ Run r15 built both revisions in one ``make signoff`` from an empty build
 folder, and its commit is release 1.0. Run r16 was built stage by stage
 over several commits, with spare cells, and made the first metal-only
 revision. Run r17 rebuilt the base revision from global placement in a
-clean clone and ran ``make signoff`` on the three revisions.
+clean clone and ran ``make signoff`` on the three revisions. Run r18 ran
+``make signoff`` from an empty build folder; its ECO and metal-only stages
+were run again by hand after fixes, at the commits that the table gives.
 
 The RTL is frozen at commit af427ab (md5 of the concatenated ``rtl/*.sv``
 8213c10d). Every later change to ``rtl/`` names, in its commit message,

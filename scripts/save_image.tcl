@@ -37,5 +37,10 @@ gui::show {
   if {[info exists ::env(IMAGE_HIGHLIGHT)]} {
     select -type Inst -name $::env(IMAGE_HIGHLIGHT) -highlight 0
   }
-  save_image -resolution 0.25 $::env(IMAGE_PNG)
+  # IMAGE_AREA (x0 y0 x1 y1 in um) draws a part of the die at a finer scale
+  if {[info exists ::env(IMAGE_AREA)]} {
+    save_image -area $::env(IMAGE_AREA) -resolution 0.05 $::env(IMAGE_PNG)
+  } else {
+    save_image -resolution 0.25 $::env(IMAGE_PNG)
+  }
 } false
