@@ -98,6 +98,7 @@ meco-layout:
 	  MECO_DEF=$$def MECO_NETS=$$nets \
 	    MECO_ROUTED=$(MECO_RESULTS)/$$stem.odb MECO_DRC=$(MECO_REPORTS)/$$stem.drc.rpt MECO_LAYERS=$$layers \
 	    MECO_BLOCKS=$(MECO_RESULTS)/meco_blocks.txt MECO_AVOID=$(MECO_RESULTS)/meco_avoid.txt \
+	    MECO_SEEN=$(MECO_RESULTS)/meco_seen.txt \
 	    $(call meco_run,eco/meco/flow/meco_route.py,$$stem); \
 	  if ! grep -q "meco_route: 0 router markers, 0 rewired nets without a wire" $(MECO_LOGS)/$$stem.log; then \
 	    if (( $$(wc -l < $(MECO_RESULTS)/meco_avoid.txt) > avoided )); then full=1; fi; \

@@ -116,7 +116,8 @@ def main():
         lifted = meco_markers.lift(blocks, obstructed, dbu)
         avoid, added = meco_markers.feedback(
             found_markers, meco_markers.rewired_spares(block, rewired), dbu, os.environ["MECO_AVOID"], blocks,
-            fixed=("spare_bank_arb_flop",), cell_boxes=meco_markers.rewired_cells(block, rewired))
+            fixed=("spare_bank_arb_flop",), cell_boxes=meco_markers.rewired_cells(block, rewired),
+            seen_path=os.environ.get("MECO_SEEN"))
         print(f"meco_route: next attempt avoids {len(avoid)} spares {' '.join(avoid)}, "
               f"lifts {lifted} obstructions, adds {len(added)}")
     unrouted = [plain(n.getName()) for n in block.getNets()
