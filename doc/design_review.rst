@@ -424,8 +424,8 @@ runs r16 to r18 is a release run.
        c429afd), where run r18's estimate read +101.8 ps and +27.7 ps. The
        force term's loss came from the INVx1 of the count's top bit driving
        the long wire; with a spare BUFx6f beside ``mc_fill_q`` on it, run
-       r18's trial read +4.3 ps and +31.7 ps through every rewired spare,
-       not yet judged by a sign-off.
+       r18's metal-only revision read +3.6 ps and +31.7 ps through every
+       rewired spare, and its sign-off passed slack (+3.6 ps at SS).
    * - S5
      - The landed incremental route rips up neighbouring nets, and the
        router moves neighbours and clock trunks even when fixed. A
@@ -440,8 +440,10 @@ runs r16 to r18 is a release run.
        kept elsewhere. The routes broke corner spacing against the held
        wires (20 in sign-off's routing check), which the router does not
        check against special wiring. The stage now checks the spliced
-       database with the router's checker and feeds the markers back; run
-       r18's trial ended on one marker after eight attempts; open.
+       database with the router's checker and feeds the markers back. Run
+       r18: 27 nets rerouted, clean after six attempts, masks M1 to M5 and
+       V1 to V4, and the sign-off passed routing, DRC and frozen with
+       ``nets_rerouted`` 27.
    * - S6
      - Three revisions one after another take about 6 h 20 min on run
        r15's stage times.

@@ -448,10 +448,9 @@ layers from V7 to M9 are untouched. Only the nets that it rewires are
 routed again, and the layers whose shapes change are the masks of the
 respin. In run r16 the revision rewired 25 nets and changed M1 to M5 and
 V1 to V4, M5 and V4 because three of the rewired nets had run there. In
-run r18's trial it rewired 27 nets, with a spare BUFx6f on the fill
-count's top bit, on M1 to M5 and V1 to V4 in its first attempts and up to
-M6 and V5 once the last attempts took the range to M7. Neither layout is
-signed off (README, section 3).
+run r18 it rewired 27 nets, with a spare BUFx6f on the fill count's top
+bit, and changed the same masks, M1 to M5 and V1 to V4. Run r18's layout
+passed every check, but it is not a release (README, section 3).
 
 8 Estimates
 ===========

@@ -57,15 +57,18 @@ r17   r17-three-lanes.rst         12a4dbc     GDS,       +10.4        0       +5
 r17   r17-three-lanes.rst         12a4dbc     ECO, GDS,  +11.5        0       +4.6      0      0         11,870
                                   (ECO)       sign-off
 r17   r17-three-lanes.rst         ee6fb21     metal-     n/a          n/a     n/a       n/a    1 router  n/a
-                                  (metal-     only,                                    marker
+                                  (metal-     only,                                            marker
                                   only)       stopped
 r18   r18-rehearsal.rst           bcf364d     GDS,       +20.0        0       +7.3      0      0         11,858
                                               sign-off
 r18   r18-rehearsal.rst           8a31a03     ECO, GDS,  +15.6        0       +7.2      0      0         11,863
                                   (ECO)       sign-off
 r18   r18-rehearsal.rst           5b80e2a     metal-     +4.3         n/a     +31.7     0      1 check   n/a
-                                  (metal-     only,      through                           marker
+                                  (metal-     only,      through                               marker
                                   only)       stopped    spares
+r18   r18-rehearsal.rst           fbf8ca5     metal-     +3.6         0       +7.2      0      0         11,863
+                                  (metal-     only,
+                                  only)       sign-off
 ====  ==========================  ==========  =========  ===========  ======  ========  =====  ========  ==========
 
 For runs r08 and r10 to r15 the figures are the ``signoff`` command's, with

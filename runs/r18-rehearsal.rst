@@ -9,7 +9,8 @@ comparison, and the metal-only lane did not start. The ECO stage was fixed
 (commit 8a31a03) and run again in the clone with ``make eco``, the ECO
 revision was judged by hand with the same commands as its lane, and the
 metal-only stage was run by hand with the stage scripts of commit 5b80e2a.
-It is therefore not a release run.
+The metal-only stage was then run once more with commit fbf8ca5's
+scripts and judged by hand. It is therefore not a release run.
 
 1 Stages
 ========
@@ -35,7 +36,11 @@ base judge (lane 1)            24 min      every check passes (section 2)
 ECO layout (lane 2)            38 min      stopped: netlist comparison fails
 ECO layout, commit 8a31a03     42 min      147 cells added or resized, 0 markers
 ECO judge, by hand             27 min      ``SIGNOFF PASS``
-metal-only layout, by hand     47 min      stopped after eight attempts, one marker left
+metal-only layout, commit      47 min      stopped after eight attempts, one marker left
+5b80e2a, by hand
+metal-only layout, commit      49 min      clean after six attempts, 27 nets rerouted
+fbf8ca5, by hand
+metal-only judge, by hand      22 min      every check passes (section 4)
 =============================  ==========  ==============================================
 
 2 Base revision
@@ -179,17 +184,60 @@ The last marker, a corner spacing on M3 between ``u_regs/_03596_`` and a
 held net at 53.19, 47.39 um, came back at the same place in attempts 4, 7
 and 8: the router chose the same pin access each time, and the rule that
 keeps obstructions off cells with a rewired pin left it unblocked. Commit
-fbf8ca5 gives such a marker an obstruction of its own size and allows ten
-attempts; it had not run when this record was written.
+fbf8ca5 gives a marker that comes back an obstruction of its own size and
+allows ten attempts. The stage was run again in the clone with that
+commit's scripts, and repeated the first attempts exactly, since every
+step runs at a fixed thread count. Table 3 gives its attempts.
 
-The stage did not finish, so the trial database was extracted and timed
-by hand through every rewired spare: worst setup +4.3 ps (the NOR2 and the
-new BUFx6f on the force term) and worst hold +31.7 ps, against -84.6 ps on
-run r16. The metal-only revision was not judged.
+=========  ===========  ===================  ==========================
+attempt    nets routed  obstructions         markers after the attempt
+=========  ===========  ===================  ==========================
+1          27           0                    1 router marker, as before
+2          27           0                    24 in the check
+3          8            20                   14
+4          6            31                   7
+5          3            37                   1
+6          1            38                   0
+=========  ===========  ===================  ==========================
+
+The stage took 49 min with its synthesis, report, GDS and checks. It
+rewired 27 nets and changed M1 to M5 and V1 to V4. Its comparison with the
+ECO revision's layout, with the bit held at 0, and the scan shift
+simulation passed:
+
+::
+
+  eco_compare: 10187 state elements and macros matched by name, 11342 compare points, 4096 random patterns, scan_en, test_mode held low
+  COMPARE PASS
+  meco_timing: worst setup 3.6 ps, worst hold 31.7 ps (through the rewired spares)
+
+The metal-only revision was judged by hand with the commands of its lane.
+Every check passed. The three failed items are pending rows whose misses
+are gone, and the record is open because no run with ``--record`` has
+written the revision's row:
+
+::
+
+  FAIL  slack        42 of 43 items passed
+          fail pending/*: nothing fails under the pending row sumbing_mc_meco:slack: remove the row
+  FAIL  routing      6 of 7 items passed
+          fail pending/*: nothing fails under the pending row sumbing_mc_meco:routing: remove the row
+  FAIL  drc          3 of 4 items passed
+          fail pending/*: nothing fails under the pending row sumbing_mc_meco:drc: remove the row
+  OPEN  record       0 of 1 items passed
+  SIGNOFF FAIL sumbing_mc_meco (not signed off): 25 passed; failed: routing, drc, slack; open: record
+
+``frozen`` found no change in ``base_layers``, the clock tree, the pins,
+the outline or V7 to M9, and ``signoff`` counted 27 nets rerouted, as the
+stage recorded. Setup is +3.6 ps at SS, hold +21.6 ps at SS and +7.2 ps at
+FF, with 0 router and 0 DRC markers outside the stock classes. The own
+checks, the four-state check and the spare check with the 13 rewired
+spares and the flop left out passed.
 
 5 Not run
 =========
 
 No ``--record``, no ``make views`` and no ``--release`` were run. The
 release run, one ``make signoff`` from an empty build folder at one commit,
-is still to come.
+is still to come. The pending rows for the metal-only slack, routing and
+DRC were taken out after this run.
