@@ -354,7 +354,9 @@ lock,design,bench`` at commit b8d8eeb.
 The spare cells of the base revision and the metal-only revision built on
 them were reviewed against the project at release 1.0. Table 4 gives the
 findings. Figures named by a run come from that run's record, and none of
-runs r16 to r18 is a release run.
+runs r16 to r19 is a release run. Run r19 made all three revisions in one
+``make signoff`` from an empty build folder, but the metal-only verdict
+failed on a pending row that the run itself had left with no miss.
 
 .. list-table::
    :header-rows: 1
@@ -384,7 +386,8 @@ runs r16 to r18 is a release run.
        and was reverted. Run r18: the comparison also caught pins that
        repair had swapped or moved to a gate copy (fixed at commit
        8a31a03), and the ECO revision passed every check with run r18's
-       exceptions.
+       exceptions. Run r19 made the same cells, and its ECO revision gave
+       ``SIGNOFF PASS`` in ``make signoff``.
    * - S2
      - The ECO revision's keep list (placement, clock tree, pins, outline)
        does not see added cells or changed masters, so swaps, repair
@@ -425,7 +428,8 @@ runs r16 to r18 is a release run.
        force term's loss came from the INVx1 of the count's top bit driving
        the long wire; with a spare BUFx6f beside ``mc_fill_q`` on it, run
        r18's metal-only revision read +3.6 ps and +31.7 ps through every
-       rewired spare, and its sign-off passed slack (+3.6 ps at SS).
+       rewired spare, and its sign-off passed slack (+3.6 ps at SS). Run r19
+       repeated both figures.
    * - S5
      - The landed incremental route rips up neighbouring nets, and the
        router moves neighbours and clock trunks even when fixed. A
@@ -443,7 +447,8 @@ runs r16 to r18 is a release run.
        database with the router's checker and feeds the markers back. Run
        r18: 27 nets rerouted, clean after six attempts, masks M1 to M5 and
        V1 to V4, and the sign-off passed routing, DRC and frozen with
-       ``nets_rerouted`` 27.
+       ``nets_rerouted`` 27. Run r19 repeated the six attempts and the
+       figures exactly.
    * - S6
      - Three revisions one after another take about 6 h 20 min on run
        r15's stage times.
@@ -453,8 +458,9 @@ runs r16 to r18 is a release run.
        plus 4 plus 4 threads.
      - Run r17: the base revision's judge and the ECO layout ran side by
        side, then the ECO judge and the metal-only layout; the stage times
-       are in its record. A release run from an empty build folder is still
-       to come.
+       are in its record. Run r19: all three revisions from an empty build
+       folder in one ``make signoff`` in 3 h 28 min, with no step started
+       by hand.
    * - S7
      - ``eco-src`` applies every ``eco/rtl/*.patch``, so a metal-only patch
        there would enter the ECO revision too.

@@ -449,8 +449,9 @@ routed again, and the layers whose shapes change are the masks of the
 respin. In run r16 the revision rewired 25 nets and changed M1 to M5 and
 V1 to V4, M5 and V4 because three of the rewired nets had run there. In
 run r18 it rewired 27 nets, with a spare BUFx6f on the fill count's top
-bit, and changed the same masks, M1 to M5 and V1 to V4. Run r18's layout
-passed every check, but it is not a release (README, section 3).
+bit, and changed the same masks, M1 to M5 and V1 to V4. Run r19 made the
+same layout in one ``make signoff`` and it passed every check, but it is
+not a release yet (README, section 3).
 
 8 Estimates
 ===========

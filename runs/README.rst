@@ -69,6 +69,13 @@ r18   r18-rehearsal.rst           5b80e2a     metal-     +4.3         n/a     +3
 r18   r18-rehearsal.rst           fbf8ca5     metal-     +3.6         0       +7.2      0      0         11,863
                                   (metal-     only,
                                   only)       sign-off
+r19   r19-release-run.rst         e4f5e33     GDS,       +20.0        0       +7.3      0      0         11,858
+                                              sign-off
+r19   r19-release-run.rst         e4f5e33     ECO, GDS,  +15.6        0       +7.2      0      0         11,863
+                                  (ECO)       sign-off
+r19   r19-release-run.rst         e4f5e33     metal-     +3.6         0       +7.2      0      0         11,863
+                                  (metal-     only,
+                                  only)       sign-off
 ====  ==========================  ==========  =========  ===========  ======  ========  =====  ========  ==========
 
 For runs r08 and r10 to r15 the figures are the ``signoff`` command's, with
@@ -83,6 +90,8 @@ revision. Run r17 rebuilt the base revision from global placement in a
 clean clone and ran ``make signoff`` on the three revisions. Run r18 ran
 ``make signoff`` from an empty build folder; its ECO and metal-only stages
 were run again by hand after fixes, at the commits that the table gives.
+Run r19 ran ``make signoff SIGNOFF_FLAGS=--record`` from an empty build
+folder at one commit, with no step started by hand.
 
 The RTL is frozen at commit af427ab (md5 of the concatenated ``rtl/*.sv``
 8213c10d). Every later change to ``rtl/`` names, in its commit message,
