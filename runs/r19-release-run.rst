@@ -218,7 +218,36 @@ applicable there. ``signoff lock`` in the project's own checkout passes.
 ``.ci/run`` passed on commit 6699474 in a clean clone with an empty home
 folder, in 30 min beside the three ``--release`` runs.
 
-7 Open
+7 Trial of a buffer on the write data bit
+=========================================
+
+After the run, the metal-only stage was run once more, on a copy of this
+run's ECO revision, with the edit changed to take the write data bit
+through the second spare BUFx6f beside ``mc_regs``
+(``spare_regs_buf_1``), as the strobe already is. It rewired fourteen
+gates and the flop, 28 nets, was clean after six attempts (17, 8, 6 and 1
+markers in the check before the last) and changed the same masks, and its
+comparison passed. Table 5 gives its own timing report against the run's.
+
+=========================  ==============  ==============
+path through               run r19         trial
+=========================  ==============  ==============
+``wdata2_far`` (new)       n/a             +430.3 ps
+``next``                   +193.6 ps       +186.4 ps
+``force_n``                +3.6 ps         -6.4 ps
+the bit's flop             +42.2 ps        +29.7 ps
+=========================  ==============  ==============
+
+The force term lost 10 ps with no change of its own cells. Its NOR2x1
+drives the force term's four consumers, and in the trial the obstructions
+of the earlier attempts led that net on a longer route (5.8 fF against
+5.3 fF, 74.7 ps against 66.1 ps through the NOR2). The force term's margin
+therefore rests on the routes that the attempts happen to take, and a
+small change anywhere in the edit can turn it into a miss that no sizing
+can mend. The change was not kept, and the trial was not judged by
+``signoff``.
+
+8 Open
 ======
 
 - The release bar: one ``make signoff`` from an empty build folder that
@@ -226,7 +255,10 @@ folder, in 30 min beside the three ``--release`` runs.
   metal-only revision's stale pending row alone, so the next such run at a
   commit with nothing pending is the release run.
 - The metal-only revision's margins are small: +3.6 ps of setup through
-  the force term and 2.9 ps of slew at ``spare_bank_arb_ao22/A2``.
+  the force term and 2.9 ps of slew at ``spare_bank_arb_ao22/A2``. The
+  trial of section 7 mended the slew's cause but moved the force term to
+  -6.4 ps, so the force term needs a stronger driver or a shorter route
+  before the edit can change.
 - The metal-only stage converges by feedback (six attempts here), which is
   not a bound.
 - The ``signoff`` deck checked 87 of the die's 432 windows of 10 um in
