@@ -114,6 +114,10 @@ own registers are clocked at that mean, that is 208.0 ps (SS) and 133.0 ps
 insertion delay in their arcs, so a timing run of the core with the models
 sets no latency on the block's clock pins.
 
+``reg_clk`` may be stopped while no register access is under way. The core
+runs without it, and it must run again before a request is raised or
+``reg_rst_n`` is released.
+
 3 Resets
 ========
 

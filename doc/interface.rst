@@ -94,6 +94,11 @@ its own ``wedge_index`` and ``mask_invert``. Its luma block must be the last
 masked luma block accepted before it. Filter code 3 is reserved and must not
 be used.
 
+A single-reference block ignores ``comp_type``, ``mask_invert``,
+``wedge_index``, ``dist_index`` and ``dist_order``, and neither reads nor
+writes the mask store. A compound block ignores the fields of the modes that
+it does not use.
+
 3 Samples and memory layout
 ===========================
 
@@ -133,9 +138,9 @@ with ``axi_arvalid``. At ``LANES`` = 4 each beat is one row of one strip.
 Registers are 32 bits wide. Reads of an unmapped address return 0, and
 writes to one are acknowledged and ignored. Table 3 gives the map.
 
-=================  =====================  ======  ===================================
+=================  =====================  ======  ===========================================
 address            name                   access  fields
-=================  =====================  ======  ===================================
+=================  =====================  ======  ===========================================
 0x0000             ``ID``                 RO      0x4D43_0100
 0x0004             ``CONFIG``             RO      [3:0] ``LANES``
 0x0008             ``CONTROL``            WO      [0] invalidate the whole cache
@@ -143,16 +148,16 @@ address            name                   access  fields
                                                   [2] ``fill_first``, RW, metal-only revision
 0x0010             ``LUMA_SIZE``          RW      [12:0] width W, [28:16] height H
 0x0014             ``PITCH``              RW      [9:0] luma tiles a row, [25:16] chroma
-0x0018             ``BLOCKS``             RO      blocks sent, wraps
-0x001C             ``HITS``               RO      tile lookups that hit, wraps
-0x0020             ``MISSES``             RO      tile lookups that missed, wraps
+0x0018             ``BLOCKS``             RO      [31:0] blocks sent, wraps
+0x001C             ``HITS``               RO      [31:0] tile lookups that hit, wraps
+0x0020             ``MISSES``             RO      [31:0] tile lookups that missed, wraps
 0x0100 + 0x20 s    ``SLOT_Y_LO``          RW      [31:8] luma base bits 31:8 of slot s
 0x0104 + 0x20 s    ``SLOT_Y_HI``          RW      [7:0] luma base bits 39:32
 0x0108 + 0x20 s    ``SLOT_CB_LO``         RW      Cb base, as above
 0x010C + 0x20 s    ``SLOT_CB_HI``         RW
 0x0110 + 0x20 s    ``SLOT_CR_LO``         RW      Cr base, as above
 0x0114 + 0x20 s    ``SLOT_CR_HI``         RW
-=================  =====================  ======  ===================================
+=================  =====================  ======  ===========================================
 
 Chroma plane sizes are ``(W + 1) >> 1`` by ``(H + 1) >> 1``. Every register
 resets to 0, so ``STATUS`` reads 0x2 once the core is idle after a reset.
@@ -276,12 +281,12 @@ the specified 1,188 and 250 MHz the ratio is 4.75.
 
 A draining write (section 4) is acknowledged only once the core has been
 idle for 16 consecutive ``clk`` cycles. Cycles before the core takes the
-write count towards them. A draining write that reaches a core idle for
-that long takes one ``clk`` cycle more than other accesses, so its
-acknowledge is loaded at edge 4 or 5, or at 6 when a synchroniser resolves
-late. Otherwise its acknowledge can take as long as the traffic ahead of
-it. Each access is performed in the core exactly once, except where a reset
-intervenes (section 8).
+write count towards them. The run starts again when the core leaves reset.
+A draining write that reaches a core idle for that long takes one ``clk``
+cycle more than other accesses, so its acknowledge is loaded at edge 4 or 5,
+or at 6 when a synchroniser resolves late. Otherwise its acknowledge can
+take as long as the traffic ahead of it. Each access is performed in the
+core exactly once, except where a reset intervenes (section 8).
 
 6 AXI4 read master
 ==================
@@ -413,9 +418,10 @@ meet on one address or resource inside the block.
      - ``reg_ack`` low from the reset
 
 ``HITS`` and ``MISSES`` count tile lookups, one for each tile that a window
-row reads, over every row of every strip of every reference. A lookup that
-stalls is counted once, when it completes. A lookup that finds its line
-still filling counts as a hit.
+row reads, over every row of every strip of every reference. A strip
+narrower than ``LANES`` reads the same ``LANES`` + 7 samples a row as a full
+strip, and looks up their tiles. A lookup that stalls is counted once, when
+it completes. A lookup that finds its line still filling counts as a hit.
 
 7.1 AXI error responses
 -----------------------
@@ -523,7 +529,10 @@ passed to the core at the sixth ``reg_clk`` edge after the release and then
 follows Table 5, unless an access taken before the reset is still running
 in the core, in which case its acknowledge follows the end of that
 access. In ``test_mode`` the synchronisers are bypassed and both
-resets act directly from their pins.
+resets act directly from their pins, so every edge above that is counted
+from a release comes two edges earlier, and ``desc_ready`` and
+``axi_rready`` rise at the first ``clk`` edge after the release of
+``rst_n``.
 
 9 ECO revision
 ==============

@@ -434,10 +434,10 @@ At five and six lanes a strip wider than four columns makes ``LANES``
 samples a row, more than the four that the port sends a cycle. The output
 queue holds twelve beats, which is only the credit of the rows in the
 eleven-cycle pipe, so it cannot even out the strips of a block. The intake
-therefore takes the output rows of a wide strip no faster than the port
-drains them, 4 / ``LANES`` of a row a cycle, and such a strip takes
-7 + ``h`` x ``LANES`` / 4 cycles. Strips of reference 0 and strips of four
-columns or fewer keep ``h`` + 7. For a 16x16 compound block this gives
+therefore takes an output row of a wide strip only while the output queue
+has room for it, and such a strip takes at most 7 + ``h`` x ``LANES`` / 4
+cycles. Strips of reference 0 of a compound block, and strips of four
+columns or fewer, keep ``h`` + 7. For a 16x16 compound block the bound gives
 92 + 3 x 27 + 23 = 196 cycles at five lanes and 69 + 2 x 31 + 23 = 154 at
 six (derived). The testbench's ``workload`` run measured the same 196 and
 154 in scratch builds at ``LANES`` 5 and 6, which are not kept as recorded
