@@ -333,14 +333,21 @@ on its own assertion. One further variant, in which no AR is ever issued,
 shows that the deadlock check fails when strips cannot finish. Each
 counterexample below also states a testbench case at the ports. The
 ``protocol`` run holds the stale-victim and invalidation cases of the base
-revision. It also holds a ``STATUS`` read and an invalidation while the
-last beats wait at a stalled prediction port, four slots that fill every
-way of nine sets and then hit in all of them, back-to-back compound blocks
-whose lines fall in the same sets from six slots, long ``pred_ready``
-holds, and misses from six slots with a fabric that answers 60 to 90
-cycles late. The cases of the ECO revision belong to the ECO revision's
-own bench runs, whose names begin with ``eco_``. Tiles are written (tx, ty),
-and motion vectors (row, column) in eighths of a sample.
+revision. It also holds a ``STATUS`` read and an invalidation while the last
+beats wait at a stalled prediction port, four slots that fill every way of
+nine sets and then hit in all of them, back-to-back compound blocks whose
+lines fall in the same sets from six slots, long ``pred_ready`` holds,
+misses from six slots with a fabric that answers 60 to 90 cycles late, and
+the victim order of a full set. In that last case the luma tiles (0, 0) of
+slots 0 to 3 fill set 0, and in twelve rounds each ordered pair of these
+lines is made the oldest and second oldest before slot 4 misses. The three
+younger lines are then looked up, and ``HITS`` and ``MISSES`` must rise by
+the model's counts, so only the oldest line may be evicted. The ways that
+hold the lines are not seen at the ports, which is why every ordered pair is
+made. Every block starts on an idle core. The cases of the ECO revision
+belong to the ECO revision's own bench runs, whose names begin with
+``eco_``. Tiles are written (tx, ty), and motion vectors (row, column) in
+eighths of a sample.
 
 Stale victim after a same-set lookup
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

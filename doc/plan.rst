@@ -997,7 +997,8 @@ run               content
                   filter, slot rewrites and a whole-cache invalidation with blocks queued,
                   ``STATUS`` and an invalidation while beats wait at the port, every way of
                   nine sets, same-set misses from six slots, long ``pred_ready`` holds,
-                  slow fabric, and two misses in one set on consecutive lookups
+                  slow fabric, two misses in one set on consecutive lookups, and a miss
+                  after each ordered pair of lines is made the two oldest of a full set
 ================  ===========================================================================
 
 Sign-off runs the testbench at ``LANES`` = 4. ``make bench-lanes`` builds it

@@ -358,6 +358,21 @@ class Case:
             self.command(OP_COUNT_CHECK, (address << 112) | (values[6] << 64) | (values[5] << 32)
                          | values[4])
 
+    def settled_block(self, desc):
+        """A block between two idle spells, whose window stays in one tile, so
+        that a miss evicts the least recently used way and the counts stay
+        exact."""
+        for cache in self.caches.values():
+            cache.settled = True
+            cache.settled_tags = set()
+        self.block(desc)
+        for lanes, cache in self.caches.items():
+            cache.settled = False
+            if len(cache.settled_tags) != 1:
+                raise AssertionError(f"{self.name}: settled block touches {len(cache.settled_tags)} tiles "
+                                     f"at LANES {lanes}")
+        self.wait_idle()
+
     def hold_predictions(self, cycles):
         self.command(OP_PRED_HOLD, cycles)
 
@@ -1021,6 +1036,7 @@ def case_protocol():
     for scenario in PROTOCOL_SCENARIOS:
         scenario(case, pictures)
     scenario_victim_order(case)
+    scenario_victim_rank(case)
     case.check(REG_BLOCKS)
     case.check(REG_STATUS)
     return case
@@ -1074,6 +1090,56 @@ def scenario_victim_order(case):
             case.block(chroma_window_block(6, first_row + 3, height, 0, first_row, slot1=1,
                                            rows_from1=16))
             case.wait_idle()
+
+
+def scenario_victim_rank(case):
+    """The victim of a miss is the least recently used way, for every pair of
+    oldest and second oldest ways.
+
+    Luma tile (0, 0) of slots 0 to 3 fills the four ways of set 0. Each round
+    makes one ordered pair of these lines the oldest and the second oldest,
+    misses with slot 4, looks up the three lines that must stay, and takes
+    the oldest line back in place of slot 4's. The ways that the lines take
+    are not known from the ports, so all twelve ordered pairs are made, and
+    a victim chosen out of order shows as an extra miss in the round's
+    counts. Each 4x4 block at the origin reads rows and columns that clamp
+    into the one tile, and starts on an idle core, so no way is pinned at a
+    miss. The slots keep the pictures of the scenario before.
+    """
+    case.write(REG_CONTROL, 1)
+    case.check_counts(required=())
+
+    def touch(slot):
+        case.settled_block(make_desc(0, 0, 4, 4, slot0=slot, mv0=(4, 4), filters=(2, 2)))
+
+    lines = [0, 1, 2, 3]
+    for slot in lines:
+        touch(slot)
+    case.check_counts()
+    ranking = lines[:]
+    rounds = [(a, b) for a in lines for b in lines if a != b]
+    while rounds:
+        # The round that needs the fewest lookups to set up comes next. Lines
+        # not looked up keep their order and stay the oldest.
+        def setup(pair):
+            rest = [slot for slot in ranking if slot not in pair]
+            order = list(pair) + rest
+            kept = 0
+            for slot in ranking:
+                if kept < len(order) and slot == order[kept]:
+                    kept += 1
+            return len(order) - kept, order[kept:], order
+        pair = min(rounds, key=lambda item: setup(item)[0])
+        rounds.remove(pair)
+        _, looked_up, order = setup(pair)
+        for slot in looked_up:
+            touch(slot)
+        touch(4)
+        for slot in order[1:]:
+            touch(slot)
+        touch(order[0])
+        ranking = order[1:] + order[:1]
+        case.check_counts()
 
 
 def scenario_reset_taken(case):

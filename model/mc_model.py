@@ -620,12 +620,19 @@ class TileCacheEstimate:
     since the cache was last emptied. Every way not allocated since then is
     invalid and older than every way that was, so each miss takes a fresh way
     and no line is evicted, whatever the pins and the victim bypass do.
+
+    An eviction keeps the counts exact while settled is set. The caller sets
+    it only for a block that starts on an idle core and whose window stays
+    in one tile, so no way is pinned at its first lookup, no victim bypass
+    applies, and the miss takes the least recently used way of its set.
     """
 
     def __init__(self):
         self.lookups = 0
         self.missed = 0
         self.counts_exact = True
+        self.settled = False
+        self.settled_tags = set()
         self.reset()
 
     def reset(self):
@@ -647,13 +654,15 @@ class TileCacheEstimate:
         index = ((ty & 3) << 2) | (tx & 3)
         ways = self.sets[index]
         self.lookups += 1
+        if self.settled:
+            self.settled_tags.add(tag)
         if tag in ways:
             ways.remove(tag)
             ways.append(tag)
             return True
         self.missed += 1
         self.allocations[index] += 1
-        if self.allocations[index] > WAYS:
+        if self.allocations[index] > WAYS and not self.settled:
             self.spoil()
         if len(ways) == WAYS:
             ways.pop(0)
